@@ -21,7 +21,8 @@ RESULTS = build/flow/results/asap7
 TILE_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/slic_tile/config.mk
 ENGINE_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/slic_engine/config.mk
 
-.PHONY: synth-tile synth-tile-dist9 synth-tile-dist5 place-tile tile-views synth-engine place-engine ci-flow
+.PHONY: synth-tile synth-tile-dist9 synth-tile-dist5 place-tile tile-views tile-placed-views route-tile \
+	synth-engine trial-engine route-engine place-engine ci-flow
 synth-tile:
 	$(FLOW) slic_tile 1_synth
 
@@ -35,8 +36,21 @@ place-tile:
 tile-views:
 	$(FLOW) slic_tile views
 
+tile-placed-views:
+	$(FLOW) slic_tile placed-views
+
+route-tile:
+	$(FLOW) slic_tile 6_gds
+
 synth-engine:
 	$(FLOW) slic_engine yosys
+
+# The engine's floorplan is judged with the placed tile's views before the tile is routed.
+trial-engine: tile-placed-views
+	$(FLOW) slic_engine report --variant trial --set TILE_VIEW_SOURCE=3_place
+
+route-engine: tile-views
+	$(FLOW) slic_engine 6_gds
 
 place-engine: tile-views
 	$(FLOW) slic_engine report
@@ -83,9 +97,13 @@ clean-flow:
 	rm -rf build/flow
 
 # Own checks
-.PHONY: ci reset-check model-check dist9-throughput
+.PHONY: ci signoff reset-check model-check dist9-throughput
 ci:
 	scripts/ci.sh
+
+# Every level to GDS, the sign-off command at each level, then the own scripts; takes hours
+signoff:
+	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
 reset-check:
 	scripts/reset_xcheck.sh 8

@@ -291,6 +291,29 @@ by case analysis, and every clock gate's test enable is ``scan_en``.
 runs through the engine's own segment ``c`` and then the four chains of tile
 ``c``.
 
+Scan is inserted by the flow, not in the RTL. Before placement every flop
+(``DFFHQNx1``) is rebuilt as the kit's ``SDFHx1`` with the same clock, data
+and output, and its ``SE`` on ``scan_en``. The kit's scan flop has only the
+inverted output ``QN``, so every flop inverts the chain. After global
+placement the flops are stitched by location: they are grouped by the clock
+gate that drives them, the groups follow each other from west to east, and
+each group is walked in a snake of 2.16 um bands. A link between two gate
+groups crosses two branches of the clock tree and needs hold buffers, so the
+grouping keeps those links few.
+
+================ ======= ========================================================
+Level            Chains  Content
+================ ======= ========================================================
+``slic_tile``    4       5,129 flops, cut into four equal parts (1,282 or 1,283)
+``slic_engine``  8       segment ``c``: the spine flops of the column and half
+                         of the spine nearest tile ``c``, then tile ``c``'s four
+                         chains in order
+================ ======= ========================================================
+
+The RTL ties each tile's ``scan_out[k]`` to ``scan_in[k]`` and the engine
+connects the tile chains in series. The flow cuts these connections and puts
+the flops between them, so the ports are the same in the RTL and the netlist.
+
 Power
 -----
 
@@ -323,11 +346,13 @@ Tile
 ~~~~
 
 At five distance units the tile synthesizes to 30,880 cells and 4,063 um² of
-cell area. At 58% starting utilization the core needs 7,006 um², which at
-about 7:4 gives a core of 110.70 x 63.18 um on the 0.054 um site and the
-0.27 um row. Four rows of margin on every side give a die of
-112.86 x 65.34 um. Nine distance units would need 42,539 cells and
-5,476 um², so a die of about 133 x 77 um.
+cell area, of which 5,129 flops. The scan swap adds 0.073 um² a flop
+(``SDFHx1`` for ``DFFHQNx1``), so the tile starts placement with 4,437 um². At
+58% starting utilization the core needs 7,650 um². It is 126.36 x 60.48 um
+(2,340 sites by 224 rows), about 2:1 so that the engine keeps 2:1 around a
+taller spine (see Engine). Four rows of margin on every side give a die of
+128.52 x 62.64 um. Nine distance units would need 42,539 cells and about
+5,900 um² with scan, so a die of about 148 x 72 um.
 
 Every pin is on the south edge, which faces the spine. The tile has about 660
 signal pins (pixel word 192, result word 192, flush record 102, center lanes
@@ -342,8 +367,8 @@ Engine
 ~~~~~~
 
 The four tiles of a row and three channels of 6 um set the width:
-4 x 112.86 + 3 x 6 = 469.4 um. Two tile rows and a spine of about 100 um set
-the height, so the engine is 469.8 x 230.85 um, close to 2:1. Tiles 0 to 3
+4 x 128.52 + 3 x 6 = 532.1 um. Two tile rows and a spine of 140.94 um set the
+height, so the engine is 532.44 x 266.22 um (141,746 um², 2.0:1). Tiles 0 to 3
 form the north row in R0 and tiles 4 to 7 the south row in MX, so every pin
 edge faces the spine. The spine holds the 14 SRAMs upright in one row
 (16.72 um wide, 84 um high for a 256x128, and two 256x64 stacked in one
@@ -352,6 +377,15 @@ registers, the pixel row buffer, the label buffer, the center store, the four
 accumulator banks and the command and status logic. Data therefore enters at
 the west edge, flows to the tiles and back, and flushes converge on the
 middle of the spine.
+
+The spine's height is set by routing, not by cell area. The SRAMs block M1 to
+M4, so along the spine the buses between the west ports, the SRAMs and the
+tiles (the pixel and result words of eight tiles, 192 bits each, and eight
+flush records) run on M2 and M4 above and below the SRAM row and on M6 over
+it. With the planned 100 um spine global routing overflowed on those layers
+after placement; at about 140 um it routed with a few hundred overflows
+(runs/engine_spine140.rst). The tiles were made wider and lower to keep the
+outline at 2:1.
 
 The engine routes signals on M1 to M7. The SoC reserves every third M7 track
 across the whole outline, so the engine blocks those tracks for routing, and

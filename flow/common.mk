@@ -21,6 +21,12 @@ export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
 export SYNTH_REPEATABLE_BUILD = 1
 
+# Floorplan
+# Scan flops replace plain flops before placement, and the chains are stitched by location once the
+# cells have their global positions.
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
 # Placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -28,6 +34,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # Clock tree
 # Re-read the SDC after the tree so that the port budgets follow the mean clock arrival, then repair.
+# No wide clock wires: the router otherwise drops them net by net, 30 iterations each, once the
+# tile's pin edge overflows.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# Flat timing reads hold inside a block a few picoseconds worse than the block alone.
+export HOLD_SLACK_MARGIN = 8

@@ -32,6 +32,13 @@ STEPS = [
     ("3_3_place_gp", "place", ["do-3_3_place_gp"], "3_3_place_gp.odb"),
     ("3_4_place_resized", "place", ["do-3_4_place_resized"], "3_4_place_resized.odb"),
     ("3_5_place_dp", "place", ["do-3_5_place_dp", "do-3_place", "do-3_place.sdc"], "3_place.odb"),
+    ("4_1_cts", "cts", ["do-4_1_cts", "do-4_cts"], "4_cts.odb"),
+    ("5_1_grt", "grt", ["do-5_1_grt"], "5_1_grt.odb"),
+    ("5_2_route", "route", ["do-5_2_route"], "5_2_route.odb"),
+    ("5_3_fillcell", "route", ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"], "5_route.odb"),
+    ("6_1_fill", "final", ["do-6_1_fill", "do-6_1_fill.sdc", "do-6_final.sdc"], "6_1_fill.odb"),
+    ("6_report", "final", ["do-6_report"], "6_final.odb"),
+    ("6_gds", "final", ["do-gds"], "6_final.gds"),
 ]
 
 # Hooks that only one step of a stage reads
@@ -50,11 +57,19 @@ STEP_HOOKS = {
     "PRE_GLOBAL_PLACE_TCL": "3_3_place_gp", "POST_GLOBAL_PLACE_TCL": "3_3_place_gp",
     "PRE_RESIZE_TCL": "3_4_place_resized", "POST_RESIZE_TCL": "3_4_place_resized",
     "PRE_DETAIL_PLACE_TCL": "3_5_place_dp", "POST_DETAIL_PLACE_TCL": "3_5_place_dp",
+    "PRE_CTS_TCL": "4_1_cts", "POST_CTS_TCL": "4_1_cts",
+    # The flow's own SDC is read again only after the tree is built.
+    "FUNC_SDC": "4_1_cts",
+    "PRE_GLOBAL_ROUTE_TCL": "5_1_grt", "POST_GLOBAL_ROUTE_TCL": "5_1_grt",
+    "PRE_DETAIL_ROUTE_TCL": "5_2_route", "POST_DETAIL_ROUTE_TCL": "5_2_route",
+    "PRE_FILLCELL_TCL": "5_3_fillcell", "POST_FILLCELL_TCL": "5_3_fillcell",
+    "PRE_DENSITY_FILL_TCL": "6_1_fill", "POST_DENSITY_FILL_TCL": "6_1_fill",
+    "PRE_FINAL_REPORT_TCL": "6_report", "POST_FINAL_REPORT_TCL": "6_report",
 }
 
 # Settings that ORFS does not assign to a stage but that only placed
 # views need; the netlist does not depend on them.
-LAYOUT_ONLY = {"ADDITIONAL_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "TILE_VIEWS",
+LAYOUT_ONLY = {"ADDITIONAL_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "TILE_VIEWS", "TILE_VIEW_SOURCE",
                "SLOW_BLOCK_LIBS", "FAST_BLOCK_LIBS"}
 
 # Settings that name the run, not its content
@@ -190,17 +205,21 @@ def main():
     settings = [tuple(item.split("=", 1)) for item in options.set]
     run = Run(options.design, options.variant, options.threads, settings)
     sdc = PROJECT / "flow" / "constraints" / f"{options.design}.func.sdc"
+    flow_sdc = PROJECT / "flow" / "constraints" / f"{options.design}.flow.sdc"
 
-    if options.last == "views":
-        key = run.through("3_5_place_dp")
+    if options.last in ("views", "placed-views"):
+        # Placed views let the engine's floorplan start before the tile is routed.
+        source, last = ("3_place", "3_5_place_dp") if options.last == "placed-views" else ("6_final", "6_gds")
+        key = run.through(last)
         for corner in ("slow", "fast", "typical"):
-            key = run.script(key, f"views_{corner}", "generate_abstract",
-                             "flow/scripts/views.tcl", f"views/{options.design}_{corner}.lib",
-                             [f"VIEW_CORNER={corner}"], [sdc])
+            key = run.script(key, f"views_{source}_{corner}", "generate_abstract",
+                             "flow/scripts/views.tcl",
+                             f"views_{source}/{options.design}_{corner}.lib",
+                             [f"VIEW_CORNER={corner}", f"VIEW_SOURCE={source}"], [sdc, flow_sdc])
     elif options.last == "report":
         key = run.through("3_5_place_dp")
         run.script(key, "report_place", "place", "flow/scripts/report_place.tcl",
-                   "report_place.done", [], [sdc])
+                   "report_place.done", [], [sdc, flow_sdc])
     elif options.last == "checks":
         # The checks run every time, so that a pass is always one just seen.
         run.through("3_5_place_dp")

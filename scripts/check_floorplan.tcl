@@ -161,7 +161,7 @@ if {$design eq "slic_tile"} {
 
     # Outline
     set ratio [expr {double([$die dx]) / [$die dy]}]
-    verdict aspect [expr {$ratio >= 1.5 && $ratio <= 2.0}] "[format %.2f $ratio]:1, target 7:4"
+    verdict aspect [expr {$ratio >= 1.8 && $ratio <= 2.2}] "[format %.2f $ratio]:1, target about 2:1"
 
     # Pins on the south edge, by interface from west to east
     set off {}

@@ -39,7 +39,8 @@ signoff_only() {
 
 signoff_early() {
   local config=$1 database=$2 out=$3
-  signoff run "$config" --early "$database" --out "$out" -j "$threads" | tee "$out.log"
+  shift 3
+  signoff run "$config" --early "$database" --out "$out" -j "$threads" "$@" | tee "$out.log"
   tail -1 "$out.log" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
@@ -51,8 +52,8 @@ step reset_xcheck scripts/reset_xcheck.sh 8
 step reset_xcheck_bad_input expect_fail scripts/reset_xcheck.sh 1
 
 # Bench, design and lock at both levels
-step signoff_tile_function signoff_only signoff/slic_tile.toml lock,design,bench,mutants build/ci/signoff_tile
-step signoff_engine_function signoff_only signoff/slic_engine.toml lock,design,bench,mutants build/ci/signoff_engine
+step signoff_tile_function signoff_only signoff/slic_tile.toml lock,design,bench,coverage,mutants build/ci/signoff_tile
+step signoff_engine_function signoff_only signoff/slic_engine.toml lock,design,bench,coverage,mutants build/ci/signoff_engine
 
 # Tile flow through global placement, its floorplan check and early sign-off
 step tile_flow make ci-flow NUM_CORES="$threads"
@@ -61,9 +62,10 @@ step floorplan_bad_input expect_fail make check-floorplan-bad
 step tile_early signoff_early signoff/slic_tile.toml "$(make -s print-tile-placed)" build/ci/early_tile
 
 # Engine synthesis and early sign-off on its netlist, with the placed tile's views
-step tile_views make tile-views NUM_CORES="$threads"
+step tile_views make tile-placed-views NUM_CORES="$threads"
 step engine_synth make synth-engine NUM_CORES="$threads"
-step engine_early signoff_early signoff/slic_engine.toml "$(make -s print-engine-synth)" build/ci/early_engine
+step engine_early signoff_early signoff/slic_engine.toml "$(make -s print-engine-synth)" build/ci/early_engine \
+  -D tile_views=views_3_place
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -2,6 +2,10 @@ include = "signoff/slic_engine.limits.toml"
 design = "designs/slic_engine.json"
 patience = 4
 
+# The tile's views come from its routed database; CI's early run takes the placed ones.
+[vars]
+tile_views = "views_6_final"
+
 [files]
 synth = "build/flow/results/asap7/slic_engine/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/slic_engine/base/6_final.odb"
@@ -23,9 +27,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "slic_tile"
-lef = "build/flow/results/asap7/slic_tile/base/views/slic_tile.lef"
+lef = "build/flow/results/asap7/slic_tile/base/$tile_views/slic_tile.lef"
 gds = "build/flow/results/asap7/slic_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/slic_tile/base/views/slic_tile_slow.lib", fast = "build/flow/results/asap7/slic_tile/base/views/slic_tile_fast.lib", typical = "build/flow/results/asap7/slic_tile/base/views/slic_tile_typical.lib" }
+lib = { slow = "build/flow/results/asap7/slic_tile/base/$tile_views/slic_tile_slow.lib", fast = "build/flow/results/asap7/slic_tile/base/$tile_views/slic_tile_fast.lib", typical = "build/flow/results/asap7/slic_tile/base/$tile_views/slic_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -5,12 +5,17 @@ export DESIGN_NICKNAME = slic_engine
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Macros and tile views
-# The tile is hardened once; its views come from its placed database.
-export TILE_VIEWS = $(PROJECT_DIR)/build/flow/results/asap7/slic_tile/base/views
+# The tile is hardened once; its views come from its routed database, or from its placed one
+# while the engine's floorplan is being worked on.
+export TILE_VIEW_SOURCE ?= 6_final
+export TILE_VIEWS = $(PROJECT_DIR)/build/flow/results/asap7/slic_tile/base/views_$(TILE_VIEW_SOURCE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	$(TILE_VIEWS)/slic_tile.lef
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
+# The platform ships no layout for the fakeram macros, so the GDS keeps them as empty cells.
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/results/asap7/slic_tile/base/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
 export SLOW_BLOCK_LIBS = $(TILE_VIEWS)/slic_tile_slow.lib
 export FAST_BLOCK_LIBS = $(TILE_VIEWS)/slic_tile_fast.lib
 
@@ -19,13 +24,15 @@ export VERILOG_FILES = $(wildcard $(PROJECT_DIR)/rtl/*.v)
 export SYNTH_BLACKBOXES = slic_tile
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/tile_instances.tcl
 export SDC_FILE = $(PROJECT_DIR)/flow/constraints/slic_engine.func.sdc
-export FUNC_SDC = $(SDC_FILE)
+# The flow re-reads its constraints after the clock tree with scan_en free.
+export FUNC_SDC = $(PROJECT_DIR)/flow/constraints/slic_engine.flow.sdc
 
 # Floorplan
-# Four placed tiles (112.86 x 65.34 um) and three 6 um channels set the width, 8,700 sites.
-# Two tile rows and a spine of 100.17 um set the height, 855 rows.
-export DIE_AREA = 0 0 469.8 230.85
-export CORE_AREA = 0 0 469.8 230.85
+# Four tiles (128.52 x 62.64 um) and three 6 um channels set the width, 9,860 sites.
+# Two tile rows and a spine of 140.94 um set the height, 986 rows: the spine's horizontal
+# layers need about 140 um for the buses between the west port, the SRAMs and the tiles.
+export DIE_AREA = 0 0 532.44 266.22
+export CORE_AREA = 0 0 532.44 266.22
 export TILE_CHANNEL = 6
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/slic_engine/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/slic_engine/macros.tcl
@@ -38,3 +45,10 @@ export M7_RESERVED_FIRST = 0
 
 # Placement
 export PLACE_DENSITY = 0.60
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/slic_engine/pre_cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/slic_engine/post_cts.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/slic_engine/pre_final_report.tcl

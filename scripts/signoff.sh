@@ -1,0 +1,43 @@
+#!/bin/bash
+# Full build and sign-off
+# Every level is built to GDS from this checkout, then signed off with the
+# machine's signoff command, then held to the project's own scripts. A step
+# that fails is reported and the rest still run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+threads=${NUM_CORES:-8}
+passed=0
+failed=0
+failures=()
+mkdir -p build/logs
+
+step() {
+  local name=$1
+  shift
+  echo "signoff.sh: $name started $(date +%H:%M:%S)"
+  if "$@" > "build/logs/signoff_$name.log" 2>&1; then
+    echo "signoff.sh: $name PASS"
+    passed=$((passed + 1))
+  else
+    echo "signoff.sh: $name FAIL (build/logs/signoff_$name.log)"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+  tail -3 "build/logs/signoff_$name.log" | sed 's/^/    /'
+}
+
+# Build every level
+step tile_flow make route-tile NUM_CORES="$threads"
+step tile_views make tile-views NUM_CORES="$threads"
+step engine_flow make route-engine NUM_CORES="$threads"
+
+# Sign off the tile, then the engine
+step signoff_tile signoff run signoff/slic_tile.toml -j "$threads"
+step signoff_engine signoff run signoff/slic_engine.toml -j "$threads"
+
+# Own scripts
+step reset_xcheck scripts/reset_xcheck.sh 8
+
+echo "signoff.sh: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
