@@ -8,3 +8,6 @@ engine_place_1,2026-12-21,ee2e057+worktree,slic_engine,placement,-834.8,-5085.6,
 engine_place_2,2026-12-21,3d4b42c+worktree,slic_engine,placement,-692.3,-3401.7,-15.6,231499,n/a,7794.6,51922
 engine_spine140,2026-12-21,3d4b42c+worktree,slic_engine (140 um spine),placement,-799.5,-3552.9,-19.4,855,n/a,7817.8,51650
 tile_cts_trial,2026-12-21,57a743b+worktree,slic_tile (5 units),clock tree (trial),0.5,n/a,3.5,n/a,n/a,n/a,n/a
+tile_scan_1 (run 1),2026-12-21,dbabd39+worktree,slic_tile (5 units),clock tree (stopped in global route),-27.5,n/a,n/a,188,n/a,n/a,31366
+tile_scan_1 (run 2),2026-12-21,9735db7,slic_tile (5 units),global route,-0.7,-1.3,7.9,0,n/a,4736.6,34958
+engine_trial_1,2026-12-21,9735db7,slic_engine (placed tile views),placement,-527.8,-4265336.8,-10.5,3036,n/a,9031.1,52642

@@ -40,6 +40,10 @@ export PDN_TCL = $(PROJECT_DIR)/flow/slic_engine/pdn.tcl
 # Block the reserved M7 tracks once the grid is in: pdngen drops every M7 strap near a blockage.
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/slic_engine/reserved_tracks.tcl
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/slic_engine/fastroute.tcl
+
+# Scan
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/slic_engine/scan_swap.tcl
 export M7_RESERVED_EVERY = 3
 export M7_RESERVED_FIRST = 0
 
