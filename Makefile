@@ -21,7 +21,7 @@ RESULTS = build/flow/results/asap7
 TILE_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/slic_tile/config.mk
 ENGINE_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/slic_engine/config.mk
 
-.PHONY: synth-tile synth-tile-dist9 synth-tile-dist5 place-tile tile-views tile-placed-views route-tile \
+.PHONY: synth-tile synth-tile-dist9 synth-tile-dist5 place-tile tile-views tile-cts-views tile-placed-views route-tile \
 	synth-engine trial-engine route-engine place-engine ci-flow
 synth-tile:
 	$(FLOW) slic_tile 1_synth
@@ -49,7 +49,10 @@ synth-engine:
 trial-engine: tile-placed-views
 	$(FLOW) slic_engine report --variant trial --set TILE_VIEW_SOURCE=3_place
 
-route-engine: tile-views
+tile-cts-views:
+	$(FLOW) slic_tile cts-views
+
+route-engine: tile-cts-views
 	$(FLOW) slic_engine 6_gds
 
 place-engine: tile-views
@@ -110,6 +113,27 @@ reset-check:
 
 model-check:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
+
+# Flat timing of both levels' final netlists and parasitics, every mode and corner
+.PHONY: flat-timing flat-timing-estimate flat-timing-bad block-metrics-tile block-metrics-engine block-metrics-bad
+flat-timing:
+	scripts/flat_timing.sh
+
+# Netlists and placement parasitics from the clock-tree databases: the figures are estimates.
+flat-timing-estimate:
+	scripts/flat_timing.sh --estimate $(RESULTS)/slic_engine/base/4_cts.odb $(RESULTS)/slic_tile/base/4_cts.odb
+
+# Clock uncertainty widened past what the design meets: the check must fail.
+flat-timing-bad:
+	scripts/flat_timing.sh --bad
+
+# SLVT share, clock-gating coverage, utilization, skew and insertion delay of a level
+block-metrics-tile block-metrics-engine: block-metrics-%:
+	scripts/block_metrics.sh $*
+
+# The tile's placed database has no clock tree: the check must fail.
+block-metrics-bad:
+	scripts/block_metrics.sh --bad tile
 
 # The nine-unit tile meets the six-stream rate; its workload run gives the figure.
 dist9-throughput:

@@ -142,23 +142,24 @@ class Run:
     # key changes; file dates play no part.
     def key(self, previous, name, stage, files=()):
         self.load_values()
-        digest = hashlib.sha256()
-        digest.update(f"{previous}\n{name}\nthreads={self.threads}\n".encode())
+        material = [f"{previous}\n{name}\nthreads={self.threads}\n"]
         for variable in sorted(self.values):
             if not self.counts_in(variable, stage, name):
                 continue
             value = self.values[variable]
-            digest.update(f"{variable}={value}\n".encode())
+            material.append(f"{variable}={value}\n")
             for token in value.split():
                 # The run's own results are outputs, not inputs.
                 if os.path.isfile(token) and not token.startswith(self.own):
-                    digest.update(f"  {token} {self.file_key(token)}\n".encode())
+                    material.append(f"  {token} {self.file_key(token)}\n")
         for path in files:
-            digest.update(f"file {path} {self.file_key(path)}\n".encode())
-        return digest.hexdigest()
+            material.append(f"file {path} {self.file_key(path)}\n")
+        self.material = "".join(material)
+        return hashlib.sha256(self.material.encode()).hexdigest()
 
     def step(self, previous, name, stage, command, result, files=()):
         key = self.key(previous, name, stage, files)
+        material = self.material
         stamp = self.stamps / f"{name}.key"
         done = (stamp.exists() and stamp.read_text().strip() == key
                 and (self.results / result).exists())
@@ -172,6 +173,8 @@ class Run:
         seconds = time.time() - start
         self.stamps.mkdir(parents=True, exist_ok=True)
         stamp.write_text(key + "\n")
+        # Keep what the key was made of, to find out later why a step ran again
+        (self.stamps / f"{name}.inputs").write_text(material)
         with open(self.stamps / "times.txt", "a") as log:
             log.write(f"{time.strftime('%Y-%m-%d %H:%M:%S')} {name} {seconds:.0f} s "
                       f"threads={self.threads}\n")
@@ -207,9 +210,12 @@ def main():
     sdc = PROJECT / "flow" / "constraints" / f"{options.design}.func.sdc"
     flow_sdc = PROJECT / "flow" / "constraints" / f"{options.design}.flow.sdc"
 
-    if options.last in ("views", "placed-views"):
-        # Placed views let the engine's floorplan start before the tile is routed.
-        source, last = ("3_place", "3_5_place_dp") if options.last == "placed-views" else ("6_final", "6_gds")
+    if options.last in ("views", "cts-views", "placed-views"):
+        # Placed views let the engine's floorplan start before the tile has a tree, and views
+        # after the tree let the engine be built while the tile is routed.
+        source, last = {"placed-views": ("3_place", "3_5_place_dp"),
+                        "cts-views": ("4_cts", "4_1_cts"),
+                        "views": ("6_final", "6_gds")}[options.last]
         key = run.through(last)
         for corner in ("slow", "fast", "typical"):
             key = run.script(key, f"views_{source}_{corner}", "generate_abstract",

@@ -59,6 +59,7 @@ step signoff_engine_function signoff_only signoff/slic_engine.toml lock,design,b
 step tile_flow make ci-flow NUM_CORES="$threads"
 step tile_floorplan make check-floorplan-tile
 step floorplan_bad_input expect_fail make check-floorplan-bad
+step block_metrics_bad_input expect_fail scripts/block_metrics.sh --bad tile
 step tile_early signoff_early signoff/slic_tile.toml "$(make -s print-tile-placed)" build/ci/early_tile
 
 # Engine synthesis and early sign-off on its netlist, with the placed tile's views

@@ -15,13 +15,16 @@ rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_sdc $::env(FUNC_SDC)
 
-# Parasitics of the routed tile, or estimates from placement
-# Only the routed tile has a clock tree. A placed tile keeps ideal clocks, or its views would carry
-# the delay of one unbuffered clock net.
+# Clock tree and parasitics
+# A placed tile has no tree yet and keeps ideal clocks, or its views would carry the delay of one
+# unbuffered clock net. From the tree on the clocks are propagated, with extracted parasitics once
+# the tile is routed.
 source $::env(SET_RC_TCL)
+if {$::env(VIEW_SOURCE) ne "3_place"} {
+    set_propagated_clock [all_clocks]
+}
 set spef $::env(RESULTS_DIR)/$::env(VIEW_SOURCE).spef
 if {[file exists $spef]} {
-    set_propagated_clock [all_clocks]
     read_spef $spef
 } else {
     estimate_parasitics -placement

@@ -5,9 +5,10 @@ export DESIGN_NICKNAME = slic_engine
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Macros and tile views
-# The tile is hardened once; its views come from its routed database, or from its placed one
-# while the engine's floorplan is being worked on.
-export TILE_VIEW_SOURCE ?= 6_final
+# The tile is hardened once. The engine is built against the tile's views after its clock tree,
+# so that both levels can be routed at the same time; sign-off times the engine with the views of
+# the routed tile. Placed views serve for floorplan trials.
+export TILE_VIEW_SOURCE ?= 4_cts
 export TILE_VIEWS = $(PROJECT_DIR)/build/flow/results/asap7/slic_tile/base/views_$(TILE_VIEW_SOURCE)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
 	$(TILE_VIEWS)/slic_tile.lef

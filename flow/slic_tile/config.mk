@@ -24,3 +24,6 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.66
+
+# Clock tree
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/slic_tile/post_cts.tcl

@@ -1,0 +1,136 @@
+# Tile clock tree completion
+
+# Find the port registers
+# Every functional port is registered at the tile's edge, so a port reaches its register through
+# buffers and inverters only.
+proc through_buffers {net direction} {
+    set found {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$term getMTerm] getName]
+            if {$direction eq "load" && [$term isInputSignal]} {
+                if {[string match SDFH* $master] && $pin eq "D"} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    lappend queue [[$inst findITerm Y] getNet]
+                }
+            }
+            if {$direction eq "driver" && [$term isOutputSignal]} {
+                if {[string match SDFH* $master]} {
+                    lappend found $inst
+                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                    lappend queue [[$inst findITerm A] getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set block [ord::get_db_block]
+set port_registers {}
+foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND CLOCK} || [string match scan_* [$term getName]]} {
+        continue
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getName] eq "clk"} {
+        continue
+    }
+    set direction [expr {[$term getIoType] eq "INPUT" ? "load" : "driver"}]
+    foreach inst [through_buffers $net $direction] {
+        dict set port_registers [$inst getName] 1
+    }
+}
+
+# Mean clock arrival of a set of flops
+proc mean_arrival {names} {
+    set sum 0.0
+    foreach name $names {
+        set sum [expr {$sum + [get_property [sta::find_pin $name/CLK] arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $names]}]
+}
+
+# Trim the delay chain ahead of the edge registers
+# The tree builder balances the edge registers, which sit ahead of the root clock gate, against the
+# gated tree by a chain of delay buffers. It overshoots: after routing, half the port registers
+# landed more than 44 ps (5% of the period) after the mean arrival of all registers, up to 58 ps.
+# The last buffers of the chain are taken out, one at a time, while that brings the port
+# registers' mean nearer a target 15 ps ahead of the overall mean, because the routed branch along
+# the pin edge came out about 30 ps later than this placement estimate.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set all_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend all_flops [$inst getName]
+    }
+}
+set ports [dict keys $port_registers]
+set target -15.0
+report_wns
+set offset [expr {[mean_arrival $ports] - [mean_arrival $all_flops]}]
+utl::info FLW 60 "[llength $ports] port registers, [format %.1f $offset] ps after the mean of [llength $all_flops] flops."
+while {1} {
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {[string match delaybuf_* [$inst getName]]} {
+            lappend chain $inst
+        }
+    }
+    set last ""
+    foreach inst $chain {
+        set output [[$inst findITerm Y] getNet]
+        set feeds_delay 0
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal] && [string match delaybuf_* [[$term getInst] getName]]} {
+                set feeds_delay 1
+            }
+        }
+        if {!$feeds_delay} {
+            set last $inst
+        }
+    }
+    if {$last eq ""} {
+        break
+    }
+    set delay [expr {[get_property [sta::find_pin [$last getName]/Y] arrival_max_rise]
+                     - [get_property [sta::find_pin [$last getName]/A] arrival_max_rise]}]
+    if {abs($offset - $delay - $target) >= abs($offset - $target)} {
+        break
+    }
+
+    # Take the buffer out: its loads move to its input net
+    set input [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    set loads {}
+    foreach term [$output getITerms] {
+        if {[$term isInputSignal]} {
+            lappend loads $term
+        }
+    }
+    set name [$last getName]
+    odb::dbInst_destroy $last
+    foreach term $loads {
+        $term disconnect
+        $term connect $input
+    }
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    report_wns
+    set offset [expr {[mean_arrival $ports] - [mean_arrival $all_flops]}]
+    utl::info FLW 61 "Removed $name ([format %.1f $delay] ps); port registers now [format %.1f $offset] ps after the mean."
+}
+
+# Repair with a wider hold margin
+# Sign-off read one scan link 0.3 ps short at the fast corner after the flow repaired to 8 ps, so
+# the tree's repair aims at 12 ps. Setting it here keeps the floorplan and placement as they are.
+set ::env(HOLD_SLACK_MARGIN) 12
+source $::env(FLOW_SCRIPTS)/post_cts.tcl
