@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked from the requirements and the plan alone. A second reading of
-the plan and the requirements found four more cases. Each finding below was
+the plan and the requirements found four more cases (S1 to S4), and the first
+placement of the engine showed one floorplan fault (F1), which changed the
+outlines. Each finding below was
 shown with a failing case. The table gives the fix and the test or run that
 covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -125,3 +127,14 @@ Findings
        center burst of the frame and reports any error response.
      - ``axi`` (write responses held off, error responses), every run's
        memory compare after FRAME_DONE
+   * - F1
+     - The planned 100 um spine after placement: the 11 SRAM columns block
+       M1 to M4 over a third of its length, and the buses between the west
+       ports, the SRAMs and the tiles left 231,499 global-route overflows on
+       M2, M4 and M6.
+     - serious
+     - The spine is 140.94 um high. The tiles are 128.52 x 62.64 um, wider
+       and lower than planned at the same 58% utilization, so the engine
+       stays 2:1 at 532.44 x 266.22 um.
+     - runs/engine_spine140.rst, runs/engine_trial_1.rst; the engine's
+       global route in every full run

@@ -1,45 +1,63 @@
 # Engine clock tree completion
 
-# Hang each SRAM on the nearest leaf of the register tree
-# A leaf net is one whose clock buffer drives scan flops, so the SRAM is clocked with its
-# neighbouring registers.
-set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} {
-        continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    foreach term [$net getITerms] {
-        if {[string match SDFH* [[[$term getInst] getMaster] getName]]} {
-            lappend leaves [list [$inst getLocation] $net]
-            break
+# Find the leaves of the tree that a clock net became
+# The tree builder keeps the net's name at the root and drives the registers from buffered
+# nets below it. A leaf net is one that drives scan flops.
+proc tree_leaves {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set flops 0
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master]} {
+                incr flops
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend queue [[$inst findITerm Y] getNet]
+            }
+        }
+        if {$flops} {
+            lappend leaves $net
         }
     }
+    return $leaves
 }
-if {![llength $leaves]} {
-    utl::error FLW 51 "No leaf of the register tree found"
-}
-foreach name $::sram_clocks {
+
+# Hang each SRAM on the nearest leaf of its own clock's tree
+# Each SRAM goes back to the clock net it had before the tree, at the leaf nearest its clock pin,
+# so it is clocked with the registers around it. A clock with no other load keeps its net.
+set block [ord::get_db_block]
+foreach entry $::sram_clocks {
+    lassign $entry name root_name
     set sram [$block findInst $name]
+    set root [$block findNet $root_name]
+    if {$root eq "NULL"} {
+        utl::error FLW 51 "The clock net $root_name of $name is gone after the tree"
+    }
     set pin [[$sram findITerm clk] getBBox]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign $leaf location net
-        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    set best $root
+    set best_distance -1
+    foreach leaf [tree_leaves $root] {
+        foreach term [$leaf getITerms] {
+            if {[$term isOutputSignal]} {
+                lassign [[$term getInst] getLocation] leaf_x leaf_y
+                set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $leaf
+                    set best_distance $distance
+                }
+            }
         }
     }
     [$sram findITerm clk] connect $best
-    utl::info FLW 52 "$name clocked from [$best getName], [ord::dbu_to_microns $best_distance] um away."
+    utl::info FLW 52 "$name clocked from [$best getName] (tree of $root_name), [ord::dbu_to_microns [expr {max($best_distance, 0)}]] um away."
 }
 
 source $::env(FLOW_SCRIPTS)/post_cts.tcl

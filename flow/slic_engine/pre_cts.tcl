@@ -11,7 +11,7 @@ set ::sram_clocks {}
 foreach inst [$block getInsts] {
     if {[string match fakeram_* [[$inst getMaster] getName]]} {
         set term [$inst findITerm clk]
-        lappend ::sram_clocks [$inst getName]
+        lappend ::sram_clocks [list [$inst getName] [[$term getNet] getName]]
         $term disconnect
     }
 }
