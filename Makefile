@@ -136,6 +136,15 @@ block-metrics-tile block-metrics-engine: block-metrics-%:
 block-metrics-bad:
 	scripts/block_metrics.sh --bad tile
 
+# Power of the full-load, idle and half-load windows on the final netlists at TT
+.PHONY: power-check power-check-bad
+power-check:
+	scripts/power_ratios.sh
+
+# The full-load and idle windows swapped: the check must fail.
+power-check-bad:
+	scripts/power_ratios.sh --bad --reuse
+
 # The nine-unit tile meets the six-stream rate; its workload run gives the figure.
 dist9-throughput:
 	signoff run signoff/slic_engine_dist9.toml --only bench --out build/dist9 -j $(NUM_CORES)

@@ -40,6 +40,7 @@ step reset_xcheck scripts/reset_xcheck.sh 8
 step block_metrics_tile scripts/block_metrics.sh tile
 step block_metrics_engine scripts/block_metrics.sh engine
 step flat_timing scripts/flat_timing.sh
+step power_ratios scripts/power_ratios.sh
 
 echo "signoff.sh: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
