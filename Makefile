@@ -34,13 +34,14 @@ place-tile:
 	$(FLOW) slic_tile report
 
 tile-views:
-	$(FLOW) slic_tile views
+	$(FLOW) slic_tile eco-views
 
 tile-placed-views:
 	$(FLOW) slic_tile placed-views
 
+# The tile's ECO variant starts from the routed base run; it is the tile that is signed off.
 route-tile:
-	$(FLOW) slic_tile 6_gds
+	$(FLOW) slic_tile eco
 
 synth-engine:
 	$(FLOW) slic_engine yosys
@@ -135,6 +136,23 @@ block-metrics-tile block-metrics-engine: block-metrics-%:
 # The tile's placed database has no clock tree: the check must fail.
 block-metrics-bad:
 	scripts/block_metrics.sh --bad tile
+
+# Scan shift through every chain of the final netlists, with capture cycles between shifts
+.PHONY: scan-check scan-check-tile scan-check-bad scan-check-mini
+scan-check:
+	scripts/scan_shift.sh
+
+scan-check-tile:
+	scripts/scan_shift.sh --tile
+
+# A tile whose scan_en is registered at its boundary: the check must fail.
+scan-check-bad:
+	scripts/scan_shift.sh --tile --bad scan-en
+
+# A small engine of three tile copies, which runs the engine's chain order before the engine is routed
+scan-check-mini:
+	python3 tests/scan/mini_engine.py 3 build/scan/mini_engine.v
+	scripts/scan_shift.sh --out build/scan/mini_engine build/scan/mini_engine.v $(RESULTS)/slic_tile/base/6_final.v
 
 # Power of the full-load, idle and half-load windows on the final netlists at TT
 .PHONY: power-check power-check-bad

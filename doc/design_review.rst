@@ -70,8 +70,9 @@ Findings
      - moderate
      - ``scan_en`` and ``clk`` are never registered at a boundary. A buffer
        tree carries ``scan_en`` to every scan flop and clock gate.
-     - scan shift simulation through every chain of the final netlist (comes
-       with scan insertion)
+     - scan shift simulation through every chain of the final netlist with
+       capture cycles between shifts (``make scan-check``); run on the tile's
+       final netlist, the engine's waits for its layout
    * - R6
      - Below 9 distance units the engine peaks at 4.5 Gpixel/s against the
        goal of 8.29.

@@ -392,6 +392,27 @@ across the whole outline, so the engine blocks those tracks for routing, and
 its grid's M7 via stacks stay on the other tracks at minimum width. M8 and M9
 carry power only.
 
+Clock trees
+~~~~~~~~~~~
+
+The tile's tree starts at ``clk``, passes the root gate and the fine gates
+and ends on 5,129 flops, about 420 ps after the pin at the slow corner. The
+edge registers sit ahead of the root gate, so the tree builder balances them
+against the gated tree with a chain of delay buffers. It overshot, and the
+port registers landed up to 58 ps after the mean arrival of all registers,
+where sign-off allows 5% of the period (44.45 ps). After the tree, the flow
+takes buffers off the end of that chain until the port registers' mean sits
+about 15 ps ahead of the overall mean in the placement estimate, because
+routing along the pin edge adds about 30 ps there. The routed tile then
+holds every port register within 11 ps of the mean.
+
+The engine's tree balances the spine's registers to the tiles' insertion
+delay, which the tile's views give (189 ps at the fast corner to 395 ps at
+the slow one). The SRAMs are taken off the clock while the tree is built and
+then hang on the leaf of their own clock's tree nearest their clock pin, so
+they are clocked with the registers around them and not on the tiles'
+branch.
+
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
 

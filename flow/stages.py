@@ -222,6 +222,20 @@ def main():
                              "flow/scripts/views.tcl",
                              f"views_{source}/{options.design}_{corner}.lib",
                              [f"VIEW_CORNER={corner}", f"VIEW_SOURCE={source}"], [sdc, flow_sdc])
+    elif options.last in ("eco", "eco-views"):
+        # The ECO variant starts from the routed base run and makes the final report and GDS again.
+        key = run.through("6_gds")
+        eco = Run(options.design, "eco", options.threads, settings)
+        source = BUILD / "results" / PLATFORM / options.design / "base"
+        key = eco.script(key, "eco", "final", f"flow/{options.design}/eco.tcl", "6_1_fill.odb",
+                         [f"ECO_SOURCE={source}"])
+        key = eco.step(key, "6_report", "final", eco.make_args() + ["do-6_report"], "6_final.odb")
+        key = eco.step(key, "6_gds", "final", eco.make_args() + ["do-gds"], "6_final.gds")
+        if options.last == "eco-views":
+            for corner in ("slow", "fast", "typical"):
+                key = eco.script(key, f"views_6_final_{corner}", "generate_abstract",
+                                 "flow/scripts/views.tcl", f"views_6_final/{options.design}_{corner}.lib",
+                                 [f"VIEW_CORNER={corner}", "VIEW_SOURCE=6_final"], [sdc, flow_sdc])
     elif options.last == "report":
         key = run.through("3_5_place_dp")
         run.script(key, "report_place", "place", "flow/scripts/report_place.tcl",

@@ -11,3 +11,6 @@ tile_cts_trial,2026-12-21,57a743b+worktree,slic_tile (5 units),clock tree (trial
 tile_scan_1 (run 1),2026-12-21,dbabd39+worktree,slic_tile (5 units),clock tree (stopped in global route),-27.5,n/a,n/a,188,n/a,n/a,31366
 tile_scan_1 (run 2),2026-12-21,9735db7,slic_tile (5 units),global route,-0.7,-1.3,7.9,0,n/a,4736.6,34958
 engine_trial_1,2026-12-21,9735db7,slic_engine (placed tile views),placement,-527.8,-4265336.8,-10.5,3036,n/a,9031.1,52642
+tile_route_1,2026-12-21,9735db7,slic_tile (5 units),GDS and sign-off,3.6,n/a,-0.3,0,0,4907.3,34958
+tile_route_2,2026-12-21,1b86eb4,slic_tile (5 units),GDS and sign-off,-3.0,-3.0,0.8,0,0,4873.1,34506
+engine_cts_1,2026-12-21,1b86eb4,slic_engine,clock tree (failed in hold repair),-128.4,-624.8,-55.6,n/a,n/a,9385.2,64047

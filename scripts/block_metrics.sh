@@ -30,10 +30,13 @@ case $1 in
   tile|engine) design=slic_$1 ;;
   *) fail "unknown level $1" ;;
 esac
-results=build/flow/results/asap7/$design/base
+# The tile is signed off from its ECO run, the engine from its base run
+variant=base
+[ "$design" = slic_tile ] && variant=eco
+results=build/flow/results/asap7/$design/$variant
 database=${2:-$results/6_final.odb}
 if [ "$bad" -eq 1 ]; then
-  database=$results/3_place.odb
+  database=build/flow/results/asap7/$design/base/3_place.odb
 fi
 if [ -z "$spef" ] && [ "$(basename "$database")" = 6_final.odb ]; then
   spef=$results/6_final.spef

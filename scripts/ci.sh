@@ -66,7 +66,7 @@ step tile_early signoff_early signoff/slic_tile.toml "$(make -s print-tile-place
 step tile_views make tile-placed-views NUM_CORES="$threads"
 step engine_synth make synth-engine NUM_CORES="$threads"
 step engine_early signoff_early signoff/slic_engine.toml "$(make -s print-engine-synth)" build/ci/early_engine \
-  -D tile_views=views_3_place
+  -D tile_views=base/views_3_place
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"

@@ -54,9 +54,9 @@ done
 # Pick the netlists
 # The final netlists are taken when both exist, the synthesized ones otherwise.
 if [ -z "$engine" ] && [ -z "$tile" ]; then
-  if [ -f $results/slic_engine/base/6_final.v ] && [ -f $results/slic_tile/base/6_final.v ]; then
+  if [ -f $results/slic_engine/base/6_final.v ] && [ -f $results/slic_tile/eco/6_final.v ]; then
     engine=$results/slic_engine/base/6_final.v
-    tile=$results/slic_tile/base/6_final.v
+    tile=$results/slic_tile/eco/6_final.v
   else
     engine=$results/slic_engine/base/1_2_yosys.v
     tile=$results/slic_tile/base/1_2_yosys.v

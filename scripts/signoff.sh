@@ -37,6 +37,7 @@ step signoff_engine signoff run signoff/slic_engine.toml -j "$threads"
 
 # Own scripts
 step reset_xcheck scripts/reset_xcheck.sh 8
+step scan_shift scripts/scan_shift.sh
 step block_metrics_tile scripts/block_metrics.sh tile
 step block_metrics_engine scripts/block_metrics.sh engine
 step flat_timing scripts/flat_timing.sh

@@ -4,7 +4,7 @@ patience = 4
 
 # The tile's views come from its routed database; CI's early run takes the placed ones.
 [vars]
-tile_views = "views_6_final"
+tile_views = "eco/views_6_final"
 
 [files]
 synth = "build/flow/results/asap7/slic_engine/base/1_2_yosys.v"
@@ -27,9 +27,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "slic_tile"
-lef = "build/flow/results/asap7/slic_tile/base/$tile_views/slic_tile.lef"
-gds = "build/flow/results/asap7/slic_tile/base/6_final.gds"
-lib = { slow = "build/flow/results/asap7/slic_tile/base/$tile_views/slic_tile_slow.lib", fast = "build/flow/results/asap7/slic_tile/base/$tile_views/slic_tile_fast.lib", typical = "build/flow/results/asap7/slic_tile/base/$tile_views/slic_tile_typical.lib" }
+lef = "build/flow/results/asap7/slic_tile/$tile_views/slic_tile.lef"
+gds = "build/flow/results/asap7/slic_tile/eco/6_final.gds"
+lib = { slow = "build/flow/results/asap7/slic_tile/$tile_views/slic_tile_slow.lib", fast = "build/flow/results/asap7/slic_tile/$tile_views/slic_tile_fast.lib", typical = "build/flow/results/asap7/slic_tile/$tile_views/slic_tile_typical.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

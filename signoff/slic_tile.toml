@@ -3,8 +3,9 @@ design = "designs/slic_tile.json"
 
 [files]
 synth = "build/flow/results/asap7/slic_tile/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/slic_tile/base/6_final.odb"
-gds = "build/flow/results/asap7/slic_tile/base/6_final.gds"
+# The tile is signed off from its ECO run, which starts from the routed base run
+odb = "build/flow/results/asap7/slic_tile/eco/6_final.odb"
+gds = "build/flow/results/asap7/slic_tile/eco/6_final.gds"
 
 # The engine bench that tests the tile where it stands holds the spine's SRAMs
 [[macro]]

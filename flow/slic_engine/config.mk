@@ -15,7 +15,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)
 export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export ADDITIONAL_LIBS = $(MACRO_LIBS)
 # The platform ships no layout for the fakeram macros, so the GDS keeps them as empty cells.
-export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/results/asap7/slic_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(PROJECT_DIR)/build/flow/results/asap7/slic_tile/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram.*
 export SLOW_BLOCK_LIBS = $(TILE_VIEWS)/slic_tile_slow.lib
 export FAST_BLOCK_LIBS = $(TILE_VIEWS)/slic_tile_fast.lib

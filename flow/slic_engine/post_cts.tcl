@@ -18,7 +18,11 @@ proc tree_leaves {root} {
             if {[string match SDFH* $master]} {
                 incr flops
             } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-                lappend queue [[$inst findITerm Y] getNet]
+                # The tree's dummy loads drive nothing
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
             }
         }
         if {$flops} {

@@ -1,0 +1,53 @@
+Engine with scan through placement, first clock tree
+====================================================
+
+The engine on its 532.44 x 266.22 um outline was built against the tile's
+views after the tile's tree (``views_4_cts`` of the tile's second scan run,
+commit 7292260 and 1b86eb4, 8 threads) with the fixes of
+runs/engine_trial_1.rst in place.
+
+============================= =====================================
+Figure (slow corner)          After placement
+============================= =====================================
+Cells, cell area              64,047, 9,385 um² (15.2% of the core)
+Setup WNS, TNS                -128.4 ps, -624.8 ps, 26 endpoints
+Hold WNS, fast (ideal)        -55.6 ps
+Scan segments                 8, of 1,786 or 1,787 flops
+============================= =====================================
+
+The scan false path took the 14,291 ``scan_en`` endpoints out of placement.
+The worst of the 26 remaining endpoints is the link from the ``scan_in[4]``
+port to the first flop of segment 4, which lies at the west end of the spine
+while the port is on the east edge (-134 ps); the functional ones are within
+56 ps. Global placement spent 27 routability iterations and ended at a
+weighted congestion of 1.32 (1.36 in the trial).
+
+The clock tree step failed twice:
+
+* The first SRAM hook-up took the nearest leaf of any tree and put the pixel
+  buffer's SRAMs on the center store's gated clock. That would have changed
+  the function, so the run was stopped; ``flow/slic_engine/post_cts.tcl``
+  now follows the tree that each SRAM's own clock net became.
+
+* The second stopped in hold repair::
+
+      final |  1 | 13443 |  0 | +1.1% | -106.581 | -6398.569 | u_reset.port_rst_n$_DFF_P_/SI
+      [INFO RSZ-0032] Inserted 13443 hold buffers.
+      [ERROR RSZ-0060] Max buffer count reached.
+
+  Of 4,860 hold endpoints the repair spent 563 rounds on one scan input, the
+  reset port register's, without closing it, and ran out of buffers.
+
+Setup repair after the tree also left the run gate of the spine's I/O units
+(``u_io.u_run_gate``) 275 to 303 ps short on its enable. The tree builder
+balances the spine's registers to the tiles' insertion delay (189 to 395 ps
+in the tile's views), so the leaves sit about 400 ps after the root, while a
+gate at the top of the tree samples its enable early. That enable is
+combinational (``~rst_n | busy | start_valid``, with ``start_valid`` decoded
+from the command inlet), so it cannot absorb the difference.
+
+Next steps: register the run gate's enable a cycle early as the tile does
+(an RTL change with this report as its reason), order each scan segment from
+the east edge so that it starts near its port, and find why the reset port
+register's scan input cannot be repaired before the tree is built again. The
+engine was not routed in this session.

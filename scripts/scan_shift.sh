@@ -1,0 +1,16 @@
+#!/bin/bash
+# Scan shift simulation
+# Usage: scripts/scan_shift.sh [--tile] [--bad si|scan-en|clock] [--simulator verilator|icarus] [NETLIST ...]
+set -uo pipefail
+cd "$(dirname "$0")/.."
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+
+# Check the tools first
+for tool in python3 verilator iverilog vvp; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "scan_shift: FAIL, $tool not found"
+    exit 1
+  fi
+done
+
+python3 scripts/scan_shift.py "$@"

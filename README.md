@@ -7,7 +7,7 @@ of a 16-pixel grid and moves each center to the mean of its pixels, for up to
 OpenROAD-flow-scripts as eight copies of one tile (`slic_tile`) around a
 spine (`slic_engine`) that holds the top logic and 14 SRAMs.
 
-![Engine after placement, with the routing congestion of the spine](runs/engine_place_2.png)
+![The tile, routed](runs/tile_route_1.png)
 
 The specification is doc/spec.rst, the ports, packets and DRAM formats are in
 doc/interface.rst, and the review findings with their tests are in
@@ -15,10 +15,12 @@ doc/design_review.rst. Run records are in runs/.
 
 ## Status
 
-This is the trial netlist: specification, reference model, RTL, testbench,
-constraints, and both levels through placement. The design is not signed
-off. Clock trees, scan insertion, routing and the full `signoff run` come
-next. The RTL is not frozen.
+The design is not signed off, and the RTL is not frozen. This is the first
+full pass. Scan flops are swapped in by the flow and stitched into four
+chains in each tile and eight at the engine. The tile is routed to GDS and
+has had a whole `signoff run`. The engine is placed with its scan chains on
+the 532.44 x 266.22 um outline, but its clock tree step failed and it is not
+routed (runs/engine_cts_1.rst).
 
 The tile is built with five distance units, the value whose tile comes
 nearest the planned 26,000 cells (30,880 against 42,539 at nine). A pixel
@@ -26,42 +28,48 @@ then takes two cycles, so the engine serves three streams, and the
 six-stream throughput goal is a listed miss. The nine-unit variant
 (`SLIC_DIST_UNITS=9`) meets it in simulation.
 
+The outlines changed after the first engine placement (finding F1 in the
+review table): the spine is 140.94 um high and the tile 128.52 x 62.64 um,
+so the engine stays 2:1. They are not frozen yet, because the engine has not
+routed on them.
+
 ## Targets and results
 
 Figures name the run that made them. "Open" means not measured yet.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, six streams | at least 8.29 Gpixel/s | 4.50 (five units, miss); 8.57 with nine units | bench `workload`, 7f34ac1; `make dist9-throughput`, 3d4b42c |
-| Tile setup, slow corner, placed | WNS within 45 ps of 889 ps | +24.0 ps, TNS 0 | runs/tile_place_3.rst, RTL of 3d4b42c |
-| Engine setup, slow corner, placed | WNS within 45 ps of 889 ps | every real path met; the 8 unstitched scan feed-throughs at -692.3 ps | runs/engine_place_2.rst, RTL of 3d4b42c |
-| Engine routability after placement | no overflow | 231,499 overflows (spine, horizontal layers) | runs/engine_place_2.rst |
-| Setup and hold, both modes, signed off | met | open | |
-| Tile cells | planned 26,000, limit 52,000 | 30,880 (synthesis), 30,154 (placed) | runs/tile_synth_units.rst |
-| SLVT share | at most 28% of cells | 9.9% tile (placed) | runs/tile_place_3.rst |
-| Idle power | at most 15% of full load | open | |
-| Half-load power | at most 60% of full load | open | |
-| Flops behind clock gates | at least 90% | open (own script to come) | |
-| Static IR drop | 0.8% tile, 2.2% engine | open | |
+| Throughput, six streams | at least 8.29 Gpixel/s | 4.51 (five units, miss); 8.57 with nine units | sign-off bench `workload`, 1b86eb4; `make dist9-throughput`, 3d4b42c |
+| Tile setup, slow corner, signed off | met | -3.0 ps at one endpoint (miss) | runs/tile_route_2.rst, 1b86eb4 |
+| Tile hold, fast corner, signed off | met | +0.8 ps | runs/tile_route_2.rst, 1b86eb4 |
+| Tile port registers at the mean clock arrival | within 44.45 ps | 11.2 ps (was 58.3 ps, runs/tile_route_1.rst) | runs/tile_route_2.rst, 1b86eb4 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack misses by 3.0 ps | runs/tile_route_2.rst, 1b86eb4 |
+| Engine setup, slow corner, placed | within 45 ps of 889 ps | -128.4 ps (scan input link), functional paths within 56 ps | runs/engine_cts_1.rst, 7292260 |
+| Engine clock tree and routing | routed, no overflow | open: tree step failed (hold repair ran out of buffers) | runs/engine_cts_1.rst |
+| Engine sign-off | SIGNOFF PASS | open (not run) | |
+| Tile cells | planned 26,000, limit 52,000 | 30,880 synthesized, 34,506 routed (size check passes) | runs/tile_synth_units.rst, runs/tile_route_2.rst |
+| Engine cells of its own | planned 14,000, size check 1.5 x 28,000 | 46,621 synthesized (miss) | runs/engine_place_2.rst |
+| SLVT share | at most 28% of cells | 9.4% tile | `make block-metrics-tile`, runs/tile_route_2.rst |
+| Flops behind clock gates | at least 90% | 93.7% tile | `make block-metrics-tile`, runs/tile_route_2.rst |
+| Idle power | at most 15% of full load | 8.7% (estimate: synthesized netlists, no parasitics) | `make power-check`, RTL of 7d58917 |
+| Half-load power | at most 60% of full load | 64.1% (estimate, miss) | `make power-check`, RTL of 7d58917 |
+| Static IR drop | 0.8% tile, 2.2% engine | 0.37% tile; engine open | runs/tile_route_2.rst |
+| Coverage, lines and branches | 90% | tile 99.0% and 98.2%, engine 99.6% and 98.9% | `signoff run --only coverage`, dbabd39 |
 | Mutants caught, engine | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `make ci`, 3f3ae8b |
-| Mutants caught, tile | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | `make ci`, 3f3ae8b |
+| Mutants caught, tile | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | tile sign-off run, 1b86eb4 |
 
 ## Open items
 
-- The engine does not route as placed: global routing left 231,499
-  overflows on the horizontal layers of the spine (runs/engine_place_2.rst).
-  A 140 um spine (outline 469.8 x 270.81 um, 1.73:1) leaves 855
-  (runs/engine_spine140.rst); the outline is not yet chosen.
-- The scan chains are not stitched, so placed timing was measured with plain
-  flops and the engine's scan feed-throughs fail. Placed timing with scan
-  flops swapped in is not measured yet.
-- Scan insertion, clock trees, routing, the hand-off views and the full
-  sign-off at both levels.
-- The own scripts for power ratios, clock-gating coverage, flat timing and
-  the scan shift simulation.
-- Coverage is not yet measured, and gate-level simulation has not run.
-- The six-stream throughput goal is listed in signoff/pending (4.51 Gpixel/s
-  with five distance units).
+- The engine's clock tree: hold repair ran out of buffers on one scan input,
+  and the spine I/O's run gate misses its enable by about 300 ps because its
+  enable is not registered (runs/engine_cts_1.rst). The engine is not routed
+  and has had no full sign-off run, so the flat timing, scan shift and final
+  power runs, which need both final netlists, have not run either.
+- The engine's own logic is 46,621 cells against the size check's 42,000.
+- The half-load power ratio (estimate) is over its limit.
+- The six-stream throughput goal (4.51 Gpixel/s with five distance units).
+- RTL freeze is not declared.
+- Misses are listed in signoff/pending.
 
 ## Tools
 
@@ -75,18 +83,28 @@ is the project's sign-off, and only `SIGNOFF PASS` from it is signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (`.ci/run` calls it) |
-| `make synth-tile`, `make place-tile` | tile synthesis, and the flow through placement |
-| `make tile-views`, `make place-engine` | the tile's placed views, then the engine through placement |
+| `make signoff` | every level to GDS, `signoff run` at each level, then the own scripts; takes hours |
+| `make route-tile`, `make tile-views` | the tile to GDS, and its views for the engine |
+| `make route-engine` | the engine to GDS, on the tile's views after its clock tree |
+| `make trial-engine` | the engine through placement on the tile's placed views |
+| `make block-metrics-tile`, `make block-metrics-engine` | SLVT share, clock-gating coverage, utilization, skew and insertion delay |
+| `make flat-timing` | both levels' final netlists timed flat in every mode and corner |
+| `make scan-check`, `make scan-check-tile` | scan shift simulation through every chain of the final netlists, or of the tile alone |
+| `make power-check` | idle and half-load power against full load, from the bench's windows |
 | `make reset-check` | the four-state reset simulation |
+| `make image-tile IMAGE_STAGE=6_final` | the layout picture |
 | `make dist9-throughput` | the bench's workload with nine distance units |
 | `python3 tests/gen_cases.py` | regenerates the test cases from the model |
 
+Each own check is seen to fail on a bad input: `make check-floorplan-bad`,
+`make block-metrics-bad`, `make flat-timing-bad`, `make power-check-bad`,
+`make scan-check-bad` and `scripts/reset_xcheck.sh 1`.
+
 `make ci` runs the model's self-check, the four-state reset check (and its
-failing bad input), `signoff run --only lock,design,bench,mutants` at both
-levels, the tile flow through global placement with its checks, the
-floorplan check (and its failing bad input), the tile's placed views, engine
-synthesis, and `signoff run --early` at both levels. It prints `N passed, N
-failed` last. A run at 6 threads took about 42 minutes (commit 3f3ae8b, 11
-passed, 0 failed), most of it in the two mutant checks; the aim of 20
-minutes is not met.
+failing bad input), `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the tile flow through global placement with scan insertion
+and its checks, the floorplan check (and its failing bad input), the block
+metrics' failing bad input, the tile's placed views, engine synthesis, and
+`signoff run --early` at both levels. It prints `N passed, N failed` last.
+CI_RUN_LINE
 Build outputs go to build/.
