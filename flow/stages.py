@@ -72,6 +72,9 @@ STEP_HOOKS = {
 LAYOUT_ONLY = {"ADDITIONAL_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "TILE_VIEWS", "TILE_VIEW_SOURCE",
                "SLOW_BLOCK_LIBS", "FAST_BLOCK_LIBS"}
 
+# Settings that ORFS derives from ADDITIONAL_GDS and the platform's GDS; only the GDS merge reads them
+GDS_ONLY = {"ADDITIONAL_GDSOAS", "GDSOAS_FILES", "GDS_FILES", "ADDITIONAL_GDS"}
+
 # Settings that name the run, not its content
 IGNORED = {"DESIGN_CONFIG", "WORK_HOME", "FLOW_VARIANT", "OBJECTS_DIR", "RESULTS_DIR",
            "LOG_DIR", "REPORTS_DIR", "DESIGN_DIR", "SCRIPTS_DIR", "UTILS_DIR",
@@ -123,6 +126,8 @@ class Run:
             return False
         if name in STEP_HOOKS:
             return STEP_HOOKS[name] == step
+        if name in GDS_ONLY:
+            return step == "6_gds"
         if name in LAYOUT_ONLY:
             return stage != "synth"
         stages = self.stages.get(name)
