@@ -76,7 +76,10 @@ LAYOUT_ONLY = {"ADDITIONAL_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "TILE_VIEW
 GDS_ONLY = {"ADDITIONAL_GDSOAS", "GDSOAS_FILES", "GDS_FILES", "ADDITIONAL_GDS"}
 
 # Settings that name the run, not its content
+# RESULTS_ODB, _DEF, _GDS, _OAS and _V list whatever outputs exist already, so they change as the
+# flow runs.
 IGNORED = {"DESIGN_CONFIG", "WORK_HOME", "FLOW_VARIANT", "OBJECTS_DIR", "RESULTS_DIR",
+           "RESULTS_ODB", "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V",
            "LOG_DIR", "REPORTS_DIR", "DESIGN_DIR", "SCRIPTS_DIR", "UTILS_DIR",
            "PLATFORM_DIR", "FLOW_HOME", "RUN_SCRIPT", "RUN_LOG_NAME_STEM"}
 
