@@ -42,13 +42,25 @@ proc layer_number {name} {
 }
 
 # Trace one scan chain from its input port through buffers, inverters and scan flops
+# Repair can buffer a flop's output for its other loads, so each link is searched through the whole
+# buffer tree of the net. A link must reach exactly one scan input, or the output port at the end.
 # Returns the flops in chain order, or the reason the trace stopped.
-proc trace_chain {block input output} {
-    set net [[$block findBTerm $input] getNet]
-    set flops {}
+proc chain_loads {net output} {
+    set inputs {}
+    set reached_output 0
+    set queue [list $net]
     set seen {}
-    while {1} {
-        set next ""
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        foreach term [$net getBTerms] {
+            if {[$term getName] eq $output} {
+                set reached_output 1
+            }
+        }
         foreach term [$net getITerms] {
             if {[$term isOutputSignal]} {
                 continue
@@ -57,28 +69,40 @@ proc trace_chain {block input output} {
             set master [[$inst getMaster] getName]
             set pin [[$term getMTerm] getName]
             if {[string match SDF* $master] && $pin eq "SI"} {
-                lappend flops [$inst getName]
-                set next [$inst findITerm QN]
+                lappend inputs $inst
             } elseif {[regexp {^(BUF|INV|HB)} $master] && $pin eq "A"} {
-                set next [$inst findITerm Y]
-            }
-            if {$next ne ""} {
-                break
-            }
-        }
-        if {$next eq ""} {
-            foreach term [$net getBTerms] {
-                if {[$term getName] eq $output} {
-                    return [list ok $flops]
+                set next [[$inst findITerm Y] getNet]
+                if {$next ne "NULL"} {
+                    lappend queue $next
                 }
             }
-            return [list stopped "$input stops at net [$net getName] after [llength $flops] flops"]
         }
-        set net [$next getNet]
-        if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-            return [list stopped "$input loops or ends open after [llength $flops] flops"]
+    }
+    return [list $inputs $reached_output]
+}
+
+proc trace_chain {block input output} {
+    set net [[$block findBTerm $input] getNet]
+    set flops {}
+    set seen {}
+    while {1} {
+        lassign [chain_loads $net $output] inputs reached_output
+        if {[llength $inputs] == 0 && $reached_output} {
+            return [list ok $flops]
         }
-        dict set seen [$net getName] 1
+        if {[llength $inputs] != 1 || $reached_output} {
+            return [list stopped "$input forks or ends open after [llength $flops] flops ([llength $inputs] scan inputs reached)"]
+        }
+        set flop [lindex $inputs 0]
+        if {[dict exists $seen [$flop getName]]} {
+            return [list stopped "$input loops after [llength $flops] flops"]
+        }
+        dict set seen [$flop getName] 1
+        lappend flops [$flop getName]
+        set net [[$flop findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            return [list stopped "$input ends open at [$flop getName]"]
+        }
     }
 }
 
