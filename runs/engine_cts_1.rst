@@ -13,6 +13,7 @@ Cells, cell area              64,047, 9,385 um² (15.2% of the core)
 Setup WNS, TNS                -128.4 ps, -624.8 ps, 26 endpoints
 Hold WNS, fast (ideal)        -55.6 ps
 Scan segments                 8, of 1,786 or 1,787 flops
+Global-route overflow         238 (M2 28, M4 96, M6 113, M5 1)
 ============================= =====================================
 
 The scan false path took the 14,291 ``scan_en`` endpoints out of placement.
@@ -20,7 +21,15 @@ The worst of the 26 remaining endpoints is the link from the ``scan_in[4]``
 port to the first flop of segment 4, which lies at the west end of the spine
 while the port is on the east edge (-134 ps); the functional ones are within
 56 ps. Global placement spent 27 routability iterations and ended at a
-weighted congestion of 1.32 (1.36 in the trial).
+weighted congestion of 1.32 (1.36 in the trial). A trial global route of
+the placed engine (``report_place``, five congestion iterations) left 238
+overflows, against 3,036 in the trial and 231,499 with the planned 100 um
+spine, so the outline is close to routable before the flow's own global
+route and its thirty iterations::
+
+    M4             1897980        560470           29.53%             2 /  0 / 96
+    M6             1463544        605850           41.40%             1 /  0 / 113
+    Total         10459755       2446431           23.39%             5 /  1 / 238
 
 The clock tree step failed twice:
 

@@ -14,3 +14,5 @@ engine_trial_1,2026-12-21,9735db7,slic_engine (placed tile views),placement,-527
 tile_route_1,2026-12-21,9735db7,slic_tile (5 units),GDS and sign-off,3.6,n/a,-0.3,0,0,4907.3,34958
 tile_route_2,2026-12-21,1b86eb4,slic_tile (5 units),GDS and sign-off,-3.0,-3.0,0.8,0,0,4873.1,34506
 engine_cts_1,2026-12-21,1b86eb4,slic_engine,clock tree (failed in hold repair),-128.4,-624.8,-55.6,n/a,n/a,9385.2,64047
+engine_cts_1 (placed global route),2026-12-21,1b86eb4,slic_engine,placement,-128.4,-624.8,-55.6,238,n/a,9058.5,52844
+tile_eco_1,2026-12-22,239d01b,slic_tile (5 units),GDS and sign-off (SIGNOFF PASS),7.1,0.0,0.8,0,0,4873.1,34506

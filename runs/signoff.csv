@@ -14,8 +14,8 @@ slic_tile,excepted_endpoints,0
 slic_tile,exceptions,2
 slic_tile,hold_slack_ns,0.00081
 slic_tile,period_ns,0.889
-slic_tile,power_mw,11.4366
-slic_tile,setup_slack_ns,-0.003048
+slic_tile,power_mw,11.4369
+slic_tile,setup_slack_ns,0.007058
 slic_tile,synth_cells,30880
 slic_tile,timed_endpoints,21282
 slic_tile,wire_length_um,153200

@@ -17,10 +17,11 @@ doc/design_review.rst. Run records are in runs/.
 
 The design is not signed off, and the RTL is not frozen. This is the first
 full pass. Scan flops are swapped in by the flow and stitched into four
-chains in each tile and eight at the engine. The tile is routed to GDS and
-has had a whole `signoff run`. The engine is placed with its scan chains on
-the 532.44 x 266.22 um outline, but its clock tree step failed and it is not
-routed (runs/engine_cts_1.rst).
+chains in each tile and eight at the engine. The tile is routed to GDS,
+closed by a timing ECO on its routed database, and has had a whole
+`signoff run` (SIGNOFF PASS). The engine is placed with its scan chains on the
+532.44 x 266.22 um outline (238 global-route overflows after placement), but
+its clock tree step failed and it is not routed (runs/engine_cts_1.rst).
 
 The tile is built with five distance units, the value whose tile comes
 nearest the planned 26,000 cells (30,880 against 42,539 at nine). A pixel
@@ -40,20 +41,21 @@ Figures name the run that made them. "Open" means not measured yet.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Throughput, six streams | at least 8.29 Gpixel/s | 4.51 (five units, miss); 8.57 with nine units | sign-off bench `workload`, 1b86eb4; `make dist9-throughput`, 3d4b42c |
-| Tile setup, slow corner, signed off | met | -3.0 ps at one endpoint (miss) | runs/tile_route_2.rst, 1b86eb4 |
-| Tile hold, fast corner, signed off | met | +0.8 ps | runs/tile_route_2.rst, 1b86eb4 |
-| Tile port registers at the mean clock arrival | within 44.45 ps | 11.2 ps (was 58.3 ps, runs/tile_route_1.rst) | runs/tile_route_2.rst, 1b86eb4 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass, slack misses by 3.0 ps | runs/tile_route_2.rst, 1b86eb4 |
+| Tile setup, slow corner, signed off | met | +7.1 ps after the ECO (-3.0 ps before) | runs/tile_eco_1.rst, 239d01b |
+| Tile hold, fast corner, signed off | met | +0.8 ps | runs/tile_eco_1.rst, 239d01b |
+| Tile port registers at the mean clock arrival | within 44.45 ps | 11.2 ps (was 58.3 ps, runs/tile_route_1.rst) | runs/tile_eco_1.rst, 239d01b |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks pass, the rest not applicable) | runs/tile_eco_1.rst, 239d01b |
 | Engine setup, slow corner, placed | within 45 ps of 889 ps | -128.4 ps (scan input link), functional paths within 56 ps | runs/engine_cts_1.rst, 7292260 |
-| Engine clock tree and routing | routed, no overflow | open: tree step failed (hold repair ran out of buffers) | runs/engine_cts_1.rst |
+| Engine global route after placement | no overflow | 238 overflows (231,499 with the planned 100 um spine) | runs/engine_cts_1.rst, 1b86eb4 |
+| Engine clock tree and routing | routed | open: tree step failed (hold repair ran out of buffers) | runs/engine_cts_1.rst |
 | Engine sign-off | SIGNOFF PASS | open (not run) | |
 | Tile cells | planned 26,000, limit 52,000 | 30,880 synthesized, 34,506 routed (size check passes) | runs/tile_synth_units.rst, runs/tile_route_2.rst |
 | Engine cells of its own | planned 14,000, size check 1.5 x 28,000 | 46,621 synthesized (miss) | runs/engine_place_2.rst |
-| SLVT share | at most 28% of cells | 9.4% tile | `make block-metrics-tile`, runs/tile_route_2.rst |
-| Flops behind clock gates | at least 90% | 93.7% tile | `make block-metrics-tile`, runs/tile_route_2.rst |
+| SLVT share | at most 28% of cells | 9.4% tile | `make block-metrics-tile`, 239d01b |
+| Flops behind clock gates | at least 90% | 93.7% tile | `make block-metrics-tile`, 239d01b |
 | Idle power | at most 15% of full load | 8.7% (estimate: synthesized netlists, no parasitics) | `make power-check`, RTL of 7d58917 |
 | Half-load power | at most 60% of full load | 64.1% (estimate, miss) | `make power-check`, RTL of 7d58917 |
-| Static IR drop | 0.8% tile, 2.2% engine | 0.37% tile; engine open | runs/tile_route_2.rst |
+| Static IR drop | 0.8% tile, 2.2% engine | 0.37% tile; engine open | runs/tile_eco_1.rst, 239d01b |
 | Coverage, lines and branches | 90% | tile 99.0% and 98.2%, engine 99.6% and 98.9% | `signoff run --only coverage`, dbabd39 |
 | Mutants caught, engine | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `make ci`, 3f3ae8b |
 | Mutants caught, tile | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | tile sign-off run, 1b86eb4 |
@@ -84,7 +86,7 @@ is the project's sign-off, and only `SIGNOFF PASS` from it is signed off.
 |---|---|
 | `make ci` | the landing checks (`.ci/run` calls it) |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the own scripts; takes hours |
-| `make route-tile`, `make tile-views` | the tile to GDS, and its views for the engine |
+| `make route-tile`, `make tile-views` | the tile to GDS with its timing ECO, and its views for the engine |
 | `make route-engine` | the engine to GDS, on the tile's views after its clock tree |
 | `make trial-engine` | the engine through placement on the tile's placed views |
 | `make block-metrics-tile`, `make block-metrics-engine` | SLVT share, clock-gating coverage, utilization, skew and insertion delay |
