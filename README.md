@@ -7,7 +7,7 @@ of a 16-pixel grid and moves each center to the mean of its pixels, for up to
 OpenROAD-flow-scripts as eight copies of one tile (`slic_tile`) around a
 spine (`slic_engine`) that holds the top logic and 14 SRAMs.
 
-![The tile, routed](runs/tile_route_1.png)
+![The tile, routed and signed off](runs/tile_route_2.png)
 
 The specification is doc/spec.rst, the ports, packets and DRAM formats are in
 doc/interface.rst, and the review findings with their tests are in
@@ -15,8 +15,8 @@ doc/design_review.rst. Run records are in runs/.
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen. This is the first
-full pass. Scan flops are swapped in by the flow and stitched into four
+The tile is signed off; the engine, and so the design, is not, and the RTL
+is not frozen. This is the first full pass. Scan flops are swapped in by the flow and stitched into four
 chains in each tile and eight at the engine. The tile is routed to GDS,
 closed by a timing ECO on its routed database, and has had a whole
 `signoff run` (SIGNOFF PASS). The engine is placed with its scan chains on the
@@ -62,15 +62,20 @@ Figures name the run that made them. "Open" means not measured yet.
 
 ## Open items
 
-- The engine's clock tree: hold repair ran out of buffers on one scan input,
-  and the spine I/O's run gate misses its enable by about 300 ps because its
-  enable is not registered (runs/engine_cts_1.rst). The engine is not routed
-  and has had no full sign-off run, so the flat timing, scan shift and final
-  power runs, which need both final netlists, have not run either.
-- The engine's own logic is 46,621 cells against the size check's 42,000.
-- The half-load power ratio (estimate) is over its limit.
+- The engine's clock tree: hold repair ran out of buffers on one scan input
+  (the reset port register's), and the spine I/O's run gate misses its
+  enable by about 300 ps because that enable is not registered
+  (runs/engine_cts_1.rst). The engine is not routed and has had no full
+  sign-off run, so its IR drop, the flat timing, the engine's scan shift and
+  the final-netlist power ratios have not run.
+- The engine's own logic is 46,621 cells against the size check's 42,000
+  (1.5 times the locked 28,000); the flush queues and the result path are the
+  largest parts.
+- The half-load power ratio, measured as an estimate on the synthesized
+  netlists, is over its limit (64.1% against 60%).
 - The six-stream throughput goal (4.51 Gpixel/s with five distance units).
-- RTL freeze is not declared.
+- RTL freeze is not declared, and the outlines are not frozen, because the
+  engine has not routed on them.
 - Misses are listed in signoff/pending.
 
 ## Tools
