@@ -11,16 +11,22 @@ Figure (slow corner)          After placement
 ============================= =====================================
 Cells, cell area              64,047, 9,385 um² (15.2% of the core)
 Setup WNS, TNS                -128.4 ps, -624.8 ps, 26 endpoints
-Hold WNS, fast (ideal)        -55.6 ps
+Hold WNS, fast (ideal)        -55.6 ps (tile result words)
 Scan segments                 8, of 1,786 or 1,787 flops
 Global-route overflow         238 (M2 28, M4 96, M6 113, M5 1)
 ============================= =====================================
 
 The scan false path took the 14,291 ``scan_en`` endpoints out of placement.
-The worst of the 26 remaining endpoints is the link from the ``scan_in[4]``
-port to the first flop of segment 4, which lies at the west end of the spine
-while the port is on the east edge (-134 ps); the functional ones are within
-56 ps. Global placement spent 27 routability iterations and ended at a
+The two worst endpoints are scan links to the east ports: ``scan_in[4]`` to
+the first flop of segment 4, which lies at the west end of the spine
+(-128.4 ps), and tile 4's last chain to ``scan_out[4]`` (-116.7 ps), which
+with ideal clocks carries the tile's whole insertion delay. Every functional
+path is within 30 ps::
+
+    -128.4      2  scan_in[*] -> u_io.u_reader.u_inlet.capture_data[*]$_DFF_P_/SI
+    -116.7      1  u_tile_4/scan_out[*] -> scan_out[*]
+     -30.0      1  u_io.u_pixel.active$_SDFFE_PN0P_/QN -> u_io.u_pixel.frame[*]$_SDFFE_PN0P_/D
+     -27.0      2  u_io.u_command.u_inlet.u_queue.count[*]$_SDFF_PN0_/QN -> u_io.u_command.state[*]$_DFF_P_/D Global placement spent 27 routability iterations and ended at a
 weighted congestion of 1.32 (1.36 in the trial). A trial global route of
 the placed engine (``report_place``, five congestion iterations) left 238
 overflows, against 3,036 in the trial and 231,499 with the planned 100 um

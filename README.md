@@ -45,7 +45,7 @@ Figures name the run that made them. "Open" means not measured yet.
 | Tile hold, fast corner, signed off | met | +0.8 ps | runs/tile_eco_1.rst, 239d01b |
 | Tile port registers at the mean clock arrival | within 44.45 ps | 11.2 ps (was 58.3 ps, runs/tile_route_1.rst) | runs/tile_eco_1.rst, 239d01b |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks pass, the rest not applicable) | runs/tile_eco_1.rst, 239d01b |
-| Engine setup, slow corner, placed | within 45 ps of 889 ps | -128.4 ps (scan input link), functional paths within 56 ps | runs/engine_cts_1.rst, 7292260 |
+| Engine setup, slow corner, placed | within 45 ps of 889 ps | -128.4 ps on two scan port links; every functional path within 30 ps | runs/engine_cts_1.rst, 1b86eb4 |
 | Engine global route after placement | no overflow | 238 overflows (231,499 with the planned 100 um spine) | runs/engine_cts_1.rst, 1b86eb4 |
 | Engine clock tree and routing | routed | open: tree step failed (hold repair ran out of buffers) | runs/engine_cts_1.rst |
 | Engine sign-off | SIGNOFF PASS | open (not run) | |
