@@ -103,9 +103,12 @@ is the project's sign-off, and only `SIGNOFF PASS` from it is signed off.
 | `make dist9-throughput` | the bench's workload with nine distance units |
 | `python3 tests/gen_cases.py` | regenerates the test cases from the model |
 
-Each own check is seen to fail on a bad input: `make check-floorplan-bad`,
-`make block-metrics-bad`, `make flat-timing-bad`, `make power-check-bad`,
-`make scan-check-bad` and `scripts/reset_xcheck.sh 1`.
+Each own check has a bad input that it fails on: `make check-floorplan-bad`,
+`make block-metrics-bad`, `make power-check-bad`, `make scan-check-bad` and
+`scripts/reset_xcheck.sh 1`. The flat-timing check's bad input
+(`make flat-timing-bad`) has so far only been run where the check fails
+anyway, because the engine has no clock tree yet, and the flat-timing check
+itself has not passed on any input.
 
 `make ci` runs the model's self-check, the four-state reset check (and its
 failing bad input), `signoff run --only lock,design,bench,coverage,mutants`
