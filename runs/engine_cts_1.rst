@@ -61,7 +61,28 @@ gate at the top of the tree samples its enable early. That enable is
 combinational (``~rst_n | busy | start_valid``, with ``start_valid`` decoded
 from the command inlet), so it cannot absorb the difference.
 
-Next steps: register the run gate's enable a cycle early as the tile does
+A probe run of the tree step (the same placed database, setup repair only,
+6 threads, variant ``ctsprobe``, not kept) gave the cause of both failures.
+The tree is far too deep and uneven: registers sit 740 to 1,019 ps after the
+clock pin at the slow corner, and the run gate's clock pin 335 ps::
+
+    Clock core_clk
+    1018.65 source latency u_reset.tile_rst_n$_DFF_P_/CLK ^
+    -334.99 target latency u_io.u_run_gate.u_icg/CLK ^
+     691.59 setup skew
+
+With leaves that far apart, 3,944 endpoints missed hold before repair
+(worst -209 ps). By kind: SRAM write data and addresses from their write
+registers (about 1,400, the fakeram inputs need about 50 ps of hold), tile
+outputs into the flush queues, request queues and result registers (about
+1,100), and the AXI and command input registers (about 320), whose ports
+count from the mean arrival while their registers sit far from it.
+
+Next steps: build the engine's tree from the data flow instead of the stock
+builder, as a trunk along the spine with balanced taps to the tiles' clock
+pins, the SRAM groups and the spine's gates, so that the spine's registers
+sit within a few tens of picoseconds of each other; register the run gate's
+enable a cycle early as the tile does
 (an RTL change with this report as its reason), order each scan segment from
 the east edge so that it starts near its port, and find why the reset port
 register's scan input cannot be repaired before the tree is built again. The
