@@ -62,10 +62,11 @@ Figures name the run that made them. "Open" means not measured yet.
 
 ## Open items
 
-- The engine's clock tree: hold repair ran out of buffers on one scan input
-  (the reset port register's), and the spine I/O's run gate misses its
-  enable by about 300 ps because that enable is not registered
-  (runs/engine_cts_1.rst). The engine is not routed and has had no full
+- The engine's clock tree: the stock tree builder put the spine's registers
+  740 to 1,019 ps after the clock pin at the slow corner, so 3,944 endpoints
+  missed hold before repair, hold repair ran out of buffers, and the spine
+  I/O's run gate, whose enable is not registered, misses by about 300 ps
+  (runs/engine_cts_1.rst). The tree is to be built from the data flow next. The engine is not routed and has had no full
   sign-off run, so its IR drop, the flat timing, the engine's scan shift and
   the final-netlist power ratios have not run.
 - The engine's own logic is 46,621 cells against the size check's 42,000
