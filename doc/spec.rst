@@ -288,8 +288,9 @@ reaches every flop.
 Full scan is used. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``
 by case analysis, and every clock gate's test enable is ``scan_en``.
 ``scan_en`` and ``clk`` are never registered at a boundary. Engine chain ``c``
-runs through the engine's own segment ``c`` and then the four chains of tile
-``c``.
+runs through the four chains of tile ``c`` and then the engine's own segment
+``c``, so each tile's ``scan_in[0]`` stays on the engine's ``scan_in[c]`` as
+in the RTL.
 
 Scan is inserted by the flow, not in the RTL. Before placement every flop
 (``DFFHQNx1``) is rebuilt as the kit's ``SDFHx1`` with the same clock, data
@@ -305,9 +306,9 @@ grouping keeps those links few.
 Level            Chains  Content
 ================ ======= ========================================================
 ``slic_tile``    4       5,129 flops, cut into four equal parts (1,282 or 1,283)
-``slic_engine``  8       segment ``c``: the spine flops of the column and half
-                         of the spine nearest tile ``c``, then tile ``c``'s four
-                         chains in order
+``slic_engine``  8       tile ``c``'s four chains in order, then segment ``c``:
+                         the spine flops of the column and half of the spine
+                         nearest tile ``c``, ending at ``scan_out[c]``
 ================ ======= ========================================================
 
 The RTL ties each tile's ``scan_out[k]`` to ``scan_in[k]`` and the engine
@@ -390,7 +391,11 @@ outline at 2:1.
 The engine routes signals on M1 to M7. The SoC reserves every third M7 track
 across the whole outline, so the engine blocks those tracks for routing, and
 its grid's M7 via stacks stay on the other tracks at minimum width. M8 and M9
-carry power only.
+carry power only: 1.6 um straps in pairs, M9 every 20 um and M8 every 10 um.
+The M8 pairs are twice as dense as M9 because the minimum-width M7 between an
+M8 strap and the tiles' or the spine's M6 carries most of the static drop, and
+the outermost M8 pairs stay at least 4 um inside the north and south edges,
+where the tiles' edge straps cut the M7 via stacks short.
 
 Clock trees
 ~~~~~~~~~~~

@@ -582,9 +582,9 @@ def check_engine_order(name, chains, blocks):
         if visited != expected:
             problems.append(f"chain {number} of {name} runs through {path_text(visited)}, "
                             f"not u_tile_{number} chains 0 to {blocks - 1} in turn")
-        first_tile = next((i for i, step in enumerate(chain["path"]) if step[0] != "flops"), None)
-        if first_tile is not None and any(step[0] == "flops" for step in chain["path"][first_tile:]):
-            problems.append(f"chain {number} of {name} has own flops after its tile")
+        last_tile = max((i for i, step in enumerate(chain["path"]) if step[0] != "flops"), default=None)
+        if last_tile is not None and any(step[0] == "flops" for step in chain["path"][:last_tile]):
+            problems.append(f"chain {number} of {name} has own flops ahead of its tile")
     return problems
 
 

@@ -136,14 +136,18 @@ if {$design eq "slic_tile"} {
         incr chain
     }
 } else {
-    # Engine: eight segments, each ahead of its tile's four chains
-    # Segment c takes the spine's flops in the column and half of the spine nearest tile c, grouped
-    # by clock gate, then drives that tile's first chain in place of the scan_in port.
+    # Engine: eight chains, each through its tile's four chains and then a segment of the spine
+    # The tile's first chain keeps the scan_in port of the RTL, so the tiles' inputs stay equal to
+    # the synthesized netlist's. Segment c takes the spine's flops in the column and half of the
+    # spine nearest tile c, grouped by clock gate, from the tile's last chain to a new buffer at the
+    # scan_out port.
     set segments {}
     foreach column [split_by $flops 4 0] {
         lassign [split_by $column 2 1] south north
         lappend segments [list $north $south]
     }
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set core [$block getCoreArea]
     for {set chain 0} {$chain < 8} {incr chain} {
         set half [expr {$chain < 4 ? 0 : 1}]
         set segment [lindex $segments [expr {$chain % 4}] $half]
@@ -157,9 +161,22 @@ if {$design eq "slic_tile"} {
         if {$tile eq ""} {
             utl::error FLW 45 "No tile for chain $chain"
         }
-        set sink [$tile findITerm "scan_in\[0\]"]
-        set source [$sink getNet]
-        link_chain $order $source $sink
+        set source [[$tile findITerm "scan_out\[3\]"] getNet]
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        if {$source eq "NULL" || $port eq "NULL" || [$port getNet] ne $source} {
+            utl::error FLW 47 "Tile [$tile getName] does not drive scan_out\[$chain\]"
+        }
+        $port disconnect
+        set output_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
+        $port connect $output_net
+        set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+        [$buffer findITerm Y] connect $output_net
+        set pin_box [[lindex [$port getBPins] 0] getBBox]
+        set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        link_chain $order $source [$buffer findITerm A]
         puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
     }
 }

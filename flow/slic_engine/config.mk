@@ -53,6 +53,13 @@ export M7_RESERVED_FIRST = 0
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Repair slew and capacitance with margin
+# Without margin, 429 pins were over the 320 ps slew limit at the slow corner and one over its
+# capacitance limit after routing (runs/engine_route_3.rst): routed wires are longer than the
+# estimates that repair works on.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
+
 # Clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/slic_engine/pre_cts.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/slic_engine/post_cts.tcl

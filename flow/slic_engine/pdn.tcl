@@ -79,7 +79,10 @@ foreach offset $gap_offsets {
     add_pdn_stripe -grid engine -layer M7 -width [ord::dbu_to_microns $width] -spacing $m7_spacing \
         -pitch $m7_pitch -offset $offset -number_of_straps 1
 }
-add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
+# Pair the M8 straps every 10 um: the minimum-width M7 between them is most of the spine's static
+# drop. Keep the outermost pairs 4 um inside the die edges, where the tiles' edge straps cut the M7
+# via straps short of the V7 enclosure.
+add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 8.0
 add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}

@@ -14,6 +14,8 @@
 # Coordinates are in um; every buffer stands in a gap between the SRAMs of the spine, and detailed
 # placement legalizes it.
 
+source $::env(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
+
 set block [ord::get_db_block]
 set ::clock_buffer_master BUFx24_ASAP7_75t_L
 
@@ -54,22 +56,6 @@ proc mean_arrival {pins} {
         set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
     }
     return [expr {$sum / [llength $pins]}]
-}
-
-# The tiles' own insertion delay at the slow corner, from their timing view
-# The view gives the shortest and the longest path from the clock pin to a register; the spine's
-# registers aim at the middle of the two.
-proc tile_insertion {library} {
-    set text [read [set file [open $library]]]
-    close $file
-    set values {}
-    foreach kind {min_clock_tree_path max_clock_tree_path} {
-        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-            utl::error FLW 54 "No $kind rise in $library"
-        }
-        lappend values $value
-    }
-    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
 # 1. Tile trunk

@@ -8,13 +8,25 @@
 # spine's west units crosses on M6. Global routing alone takes 10%.
 set_global_routing_layer_adjustment M4-M7 0.10
 
-# Repair setup only after global routing
-# The flow's repair after global routing runs setup and hold in one call. At the engine's size its
-# hold repair fixes about three endpoints a minute on global-route parasitics (runs/
-# engine_route_1.rst: 190 rounds in 20 minutes with 4,514 endpoints waiting), so the tree step
-# repairs hold with margin on placement parasitics and this step repairs setup in full and leaves
-# hold alone. What is left shows in the sign-off's hold check and is listed there.
+# Balance the clock on the global routes, then repair setup
+# The tree step balances on placement estimates. On the global routes its ungated registers came
+# about 150 ps before the gated branches and the east tile columns about 65 ps after the west ones,
+# and 4,583 endpoints missed hold (runs/engine_rebalance_probe.rst). Four rounds of
+# rebalance_clock and one pass of hold chains took that probe to -1 ns of hold in all; the flow's
+# setup repair follows. The resizer's own hold repair at global route fixed about three endpoints a
+# minute (runs/engine_route_1.rst), so hold is left to the chains, once before and once after setup
+# repair.
+source $::env(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
+
 proc ::repair_timing_helper { args } {
+  set tile [tile_insertion [lindex $::env(SLOW_BLOCK_LIBS) 0]]
+  rebalance_clock 4 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L
+
+  # Estimate from placement once first: after the edits above, repair_timing otherwise stops with
+  # EST-0104 (inconsistent parasitics state).
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+
   set setup_args {}
   append_env_var setup_args SKIP_PIN_SWAP -skip_pin_swap 0
   append_env_var setup_args SKIP_GATE_CLONING -skip_gate_cloning 0
@@ -27,4 +39,18 @@ proc ::repair_timing_helper { args } {
   append_env_var setup_args SETUP_MOVE_SEQUENCE -sequence 1
   append_env_var setup_args TNS_END_PERCENT -repair_tns 1
   log_cmd repair_timing -setup {*}$setup_args {*}$args -verbose
+
+  # Chain hold again on the repaired paths
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  hold_chains 10 10 18 BUFx2_ASAP7_75t_L
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  utl::info FLW 99 [format "After setup repair and hold chains: setup %.1f ps, hold %.1f ps." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }

@@ -22,6 +22,22 @@ namespace eval rebalance {
     variable count 0
 }
 
+# The tiles' own insertion delay at the slow corner, from their timing view
+# The view gives the shortest and the longest path from the clock pin to a register; the spine's
+# registers aim at the middle of the two.
+proc tile_insertion {library} {
+    set text [read [set file [open $library]]]
+    close $file
+    set values {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\)\\s*.\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+            utl::error FLW 54 "No $kind rise in $library"
+        }
+        lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
 # Arrival of a pin at the slow corner, in ps
 proc rebalance::arrival {pin} {
     return [get_property $pin arrival_max_rise]
@@ -285,4 +301,41 @@ proc hold_chains {margin fast_step slow_step master_name} {
     }
     utl::info FLW 92 "Hold chains: $chains endpoints, $buffers buffers; $skipped endpoints left for lack of setup slack."
     return [list $chains $buffers $skipped]
+}
+
+# The whole rebalance as the global-route step runs it: rounds of rebalance_round, each routed
+# incrementally and measured again, then one pass of hold chains. Needs global-route parasitics
+# on entry and leaves them estimated again on exit.
+proc rebalance_clock {rounds percentile tile_insertion sram_lead hold_margin hold_fast hold_slow hold_cell} {
+    # Build the timing graph first: pin arrivals read before it crash the timer
+    utl::info FLW 98 [format "Before the rebalance: setup %.1f ps, hold %.1f ps." \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    set target [rebalance_target $percentile]
+    set root [[ord::get_db_block] findNet clk]
+    set step 20.0
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        global_route -start_incremental
+        set inserted [rebalance_round $root $target $tile_insertion $sram_lead 20 $step]
+        detailed_placement
+        global_route -end_incremental
+        estimate_parasitics -global_routing
+        set measured [rebalance_step]
+        if {$measured ne ""} {
+            set step $measured
+        }
+        incr total $inserted
+        utl::info FLW 96 [format "Rebalance round %d: %d delay buffers, element %.1f ps; setup %.1f ps, hold %.1f ps." \
+            $round $inserted $step [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+        if {!$inserted} {
+            break
+        }
+    }
+    global_route -start_incremental
+    hold_chains $hold_margin $hold_fast $hold_slow $hold_cell
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    utl::info FLW 97 [format "Rebalance: %d delay buffers; after hold chains setup %.1f ps, hold %.1f ps." \
+        $total [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
