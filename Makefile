@@ -176,13 +176,3 @@ clock-report-engine:
 clock-report-tile:
 	$(ORFS) $(TILE_CONFIG) FLOW_VARIANT=eco CORNERS=fast run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \
 		RUN_LOG_NAME_STEM=clock_report
-
-# The engine's clock balanced on its global routes, as a probe on the globally routed database
-.PHONY: probe-engine-rebalance probe-engine-rebalance-setup
-probe-engine-rebalance:
-	$(ORFS) $(ENGINE_CONFIG) run RUN_SCRIPT=$(CURDIR)/flow/slic_engine/rebalance_probe.tcl \
-		RUN_LOG_NAME_STEM=rebalance_probe
-
-probe-engine-rebalance-setup:
-	$(ORFS) $(ENGINE_CONFIG) FLOW_VARIANT=rebalance run RUN_SCRIPT=$(CURDIR)/flow/slic_engine/rebalance_setup_probe.tcl \
-		RUN_LOG_NAME_STEM=rebalance_setup_probe

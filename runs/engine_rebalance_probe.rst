@@ -106,3 +106,7 @@ Next: run both in the global-route step ahead of setup repair, give the run
 gate's clock gate its share of the delay (its enable misses setup once the
 registers move later), and judge setup, hold, clock slew and power there
 before routing.
+
+The global-route step of the flow now runs the rebalance and the hold chains
+ahead of its setup repair (flow/slic_engine/pre_grt.tcl), and the probe's
+scripts were taken out; they stand at b68ccd9.

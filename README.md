@@ -124,7 +124,6 @@ is the project's sign-off, and only `SIGNOFF PASS` from it is signed off.
 | `make power-check` | idle and half-load power against full load, from the bench's windows |
 | `make reset-check` | the four-state reset simulation |
 | `make clock-report-engine`, `make clock-report-tile` | clock arrivals by leaf driver, clock wire by layer and hold misses by unit pair of a routed level (`CLOCK_REPORT_STAGE=grt`: the engine after global routing) |
-| `make probe-engine-rebalance`, `make probe-engine-rebalance-setup` | the engine's clock balanced on its global routes, with hold chains and then setup repair, as a probe (runs/engine_rebalance_probe.rst) |
 | `make image-tile IMAGE_STAGE=6_final` | the layout picture |
 | `make dist9-throughput` | the bench's workload with nine distance units |
 | `python3 tests/gen_cases.py` | regenerates the test cases from the model |
