@@ -163,20 +163,36 @@ if {$design eq "slic_tile"} {
         }
         set source [[$tile findITerm "scan_out\[3\]"] getNet]
         set port [$block findBTerm "scan_out\[$chain\]"]
-        if {$source eq "NULL" || $port eq "NULL" || [$port getNet] ne $source} {
-            utl::error FLW 47 "Tile [$tile getName] does not drive scan_out\[$chain\]"
+        if {$source eq "NULL" || $port eq "NULL"} {
+            utl::error FLW 47 "No scan_out\[3\] net of [$tile getName] or no scan_out\[$chain\] port"
         }
-        $port disconnect
-        set output_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
-        $port connect $output_net
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
-        [$buffer findITerm Y] connect $output_net
-        set pin_box [[lindex [$port getBPins] 0] getBBox]
-        set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
-        set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        link_chain $order $source [$buffer findITerm A]
+
+        # Splice the segment in at the tile's pin
+        # Placement may have buffered the port already; the segment then drives that buffer.
+        set loads {}
+        foreach term [$source getITerms] {
+            if {[$term isInputSignal]} {
+                lappend loads $term
+            }
+        }
+        if {[$port getNet] eq $source && ![llength $loads]} {
+            $port disconnect
+            set output_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
+            $port connect $output_net
+            set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+            [$buffer findITerm Y] connect $output_net
+            set pin_box [[lindex [$port getBPins] 0] getBBox]
+            set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
+            set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set sink [$buffer findITerm A]
+        } elseif {[$port getNet] ne $source && [llength $loads] == 1} {
+            set sink [lindex $loads 0]
+        } else {
+            utl::error FLW 47 "[$tile getName] scan_out\[3\] does not lead to scan_out\[$chain\] alone"
+        }
+        link_chain $order $source $sink
         puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
     }
 }

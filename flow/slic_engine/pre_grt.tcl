@@ -19,6 +19,15 @@ set_global_routing_layer_adjustment M4-M7 0.10
 source $::env(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
 
 proc ::repair_timing_helper { args } {
+  # Split the clock nets that end too wide
+  # At 55 ps of slew at the slow corner on the global routes, which leaves room for the 60 ps limit
+  # at the typical corner after routing.
+  global_route -start_incremental
+  split_clock_nets 55 8 BUFx12f_ASAP7_75t_L
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
   set tile [tile_insertion [lindex $::env(SLOW_BLOCK_LIBS) 0]]
   rebalance_clock 4 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L
 

@@ -303,6 +303,74 @@ proc hold_chains {margin fast_step slow_step master_name} {
     return [list $chains $buffers $skipped]
 }
 
+# Split the clock nets whose registers see too much slew
+# The tree builder ends some gated branches on one buffer that drives registers spread over 70 um
+# or more; their clock pins saw up to 176 ps of slew at the typical corner, against a limit of
+# 60 ps (runs/engine_route_3.rst). The registers of each such net are cut into groups along x,
+# each behind a buffer of its own at the group's centre. Runs between global_route
+# -start_incremental and -end_incremental, ahead of the rebalance, which balances the new level.
+proc split_clock_nets {limit group_size master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0.0
+        set sinks {}
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            lappend sinks $term
+            if {[string match SDFH* [[[$term getInst] getMaster] getName]]} {
+                set slew [get_property [rebalance::pin_of $term] slew_max]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        if {$worst > $limit && [llength $sinks] > 1} {
+            lappend found [list $net $sinks $worst]
+        }
+    }
+    set count 0
+    foreach entry $found {
+        lassign $entry net sinks worst
+        set groups [expr {max(2, int(ceil([llength $sinks] / double($group_size))))}]
+        set keyed [lmap term $sinks {list [lindex [[$term getInst] getLocation] 0] $term}]
+        set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+        set total [llength $sorted]
+        for {set group 0} {$group < $groups} {incr group} {
+            set members [lrange $sorted [expr {$group * $total / $groups}] [expr {($group + 1) * $total / $groups - 1}]]
+            set x 0
+            set y 0
+            foreach term $members {
+                lassign [[$term getInst] getLocation] member_x member_y
+                incr x $member_x
+                incr y $member_y
+            }
+            set name "clk_split_$count"
+            set buffer [odb::dbInst_create $block $master ${name}_buf]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            foreach term $members {
+                $term disconnect
+                $term connect $output
+            }
+            $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+            $buffer setPlacementStatus PLACED
+            incr count
+        }
+        utl::info FLW 86 [format "Split clock net %s (%d sinks, %.1f ps of slew) into %d groups." \
+            [$net getName] $total $worst $groups]
+    }
+    return $count
+}
+
 # The whole rebalance as the global-route step runs it: rounds of rebalance_round, each routed
 # incrementally and measured again, then one pass of hold chains. Needs global-route parasitics
 # on entry and leaves them estimated again on exit.

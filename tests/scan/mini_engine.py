@@ -27,21 +27,27 @@ lines = [
 ]
 
 # Stitch chain c as the flow stitches the engine
-# Three spine flops lead to u_tile_c's four chains in turn. The links mix buffers, a hold buffer
-# and inverters, one flop sits behind the clock gate and the SRAM feeds another, so that every
-# kind of cell on the engine's chains appears at least once.
+# u_tile_c's four chains in turn lead to three spine flops and the scan_out port. The links mix
+# buffers, a hold buffer and inverters, one flop sits behind the clock gate and the SRAM feeds
+# another, so that every kind of cell on the engine's chains appears at least once.
 for c in range(tiles):
     lines += [
+        f" wire \\u_tile_{c}.scan_head ;",
+        f" wire [3:0] tile_{c}_out;",
+        f" wire tile_{c}_link_1;",
+        f" wire tile_{c}_link_2;",
         f" wire seg_{c}_si;",
         f" wire seg_{c}_q0;",
         f" wire seg_{c}_q1;",
         f" wire seg_{c}_q1_n;",
         f" wire seg_{c}_q2;",
-        f" wire \\u_tile_{c}.scan_head ;",
-        f" wire [3:0] tile_{c}_out;",
-        f" wire tile_{c}_link_1;",
-        f" wire tile_{c}_link_2;",
-        f" BUFx2_ASAP7_75t_R seg_{c}_in (.A(scan_in[{c}]),\n    .Y(seg_{c}_si));",
+        f" BUFx2_ASAP7_75t_R seg_{c}_in (.A(scan_in[{c}]),\n    .Y(\\u_tile_{c}.scan_head ));",
+        f" BUFx2_ASAP7_75t_R tile_{c}_buf (.A(tile_{c}_out[1]),\n    .Y(tile_{c}_link_1));",
+        f" INVx2_ASAP7_75t_R tile_{c}_inv (.A(tile_{c}_out[2]),\n    .Y(tile_{c}_link_2));",
+        f" slic_tile u_tile_{c} (.clk(clk),\n    .rst_n(rst_n),\n    .scan_en(scan_en_root),\n"
+        f"    .scan_in({{tile_{c}_link_2,\n    tile_{c}_link_1,\n    tile_{c}_out[0],\n"
+        f"    \\u_tile_{c}.scan_head }}),\n    .scan_out(tile_{c}_out));",
+        f" HB1xp67_ASAP7_75t_R tile_{c}_hold (.A(tile_{c}_out[3]),\n    .Y(seg_{c}_si));",
         f" SDFHx1_ASAP7_75t_R \\seg_{c}.flop[0]$_DFF_P_  (.CLK(clk),\n    .D(ram_data[{c}]),\n"
         f"    .QN(seg_{c}_q0),\n    .SE(scan_en_root),\n    .SI(seg_{c}_si));",
         f" SDFHx2_ASAP7_75t_L \\seg_{c}.flop[1]$_DFF_P_  (.CLK(gated_clk),\n    .D(seg_{c}_q0),\n"
@@ -49,13 +55,7 @@ for c in range(tiles):
         f" INVx1_ASAP7_75t_SL seg_{c}_inv (.A(seg_{c}_q1),\n    .Y(seg_{c}_q1_n));",
         f" SDFHx1_ASAP7_75t_SL \\seg_{c}.flop[2]$_DFF_P_  (.CLK(clk),\n    .D(data_in[{c % 8}]),\n"
         f"    .QN(seg_{c}_q2),\n    .SE(scan_en_root),\n    .SI(seg_{c}_q1_n));",
-        f" HB1xp67_ASAP7_75t_R seg_{c}_hold (.A(seg_{c}_q2),\n    .Y(\\u_tile_{c}.scan_head ));",
-        f" BUFx2_ASAP7_75t_R tile_{c}_buf (.A(tile_{c}_out[1]),\n    .Y(tile_{c}_link_1));",
-        f" INVx2_ASAP7_75t_R tile_{c}_inv (.A(tile_{c}_out[2]),\n    .Y(tile_{c}_link_2));",
-        f" slic_tile u_tile_{c} (.clk(clk),\n    .rst_n(rst_n),\n    .scan_en(scan_en_root),\n"
-        f"    .scan_in({{tile_{c}_link_2,\n    tile_{c}_link_1,\n    tile_{c}_out[0],\n"
-        f"    \\u_tile_{c}.scan_head }}),\n    .scan_out(tile_{c}_out));",
-        f" BUFx4_ASAP7_75t_R scan_out_buf_{c} (.A(tile_{c}_out[3]),\n    .Y(scan_out[{c}]));",
+        f" BUFx4_ASAP7_75t_R scan_out_buf_{c} (.A(seg_{c}_q2),\n    .Y(scan_out[{c}]));",
     ]
 
 lines += [" assign data_out = seg_0_q2;", "endmodule", ""]

@@ -1,0 +1,103 @@
+# Engine timing and slew ECO
+
+# Start from the routed engine with its extracted parasitics
+source $::env(SCRIPTS_DIR)/load.tcl
+file copy -force $::env(ECO_SOURCE)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco_start.odb
+file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_eco_start.sdc
+load_design 6_eco_start.odb 6_eco_start.sdc
+source $::env(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+utl::info FLW 80 [format "Routed: setup %.1f ps, hold %.1f ps." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Record where every cell stands, and follow the nets that the edits touch
+# The router's incremental mode must start ahead of the edits.
+global_route -start_incremental
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+remove_fillers
+
+# Upsize the drivers of nets over the slew limit
+# The limit is the libraries' 320 ps; drivers whose loads see more than 290 ps at the slow corner
+# get the next drive strength of their own cell, and detailed placement makes room.
+set slew_limit 290.0
+set upsized 0
+set drivers {}
+foreach pin [get_pins -hierarchical *] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $slew_limit} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+}
+foreach name [dict keys $drivers] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+?)x([0-9]+)(f?)(_ASAP7_75t_(L|R|SL))$} $master -> stem drive style suffix]} {
+        continue
+    }
+    set best ""
+    foreach candidate [$db getLibs] {
+        foreach other [$candidate getMasters] {
+            if {[regexp "^${stem}x(\[0-9\]+)${style}${suffix}\$" [$other getName] -> other_drive]
+                && $other_drive > $drive && ($best eq "" || $other_drive < [lindex $best 0])} {
+                set best [list $other_drive $other]
+            }
+        }
+    }
+    if {$best ne ""} {
+        $inst swapMaster [lindex $best 1]
+        incr upsized
+    }
+}
+utl::info FLW 81 "Upsized $upsized drivers of nets over $slew_limit ps of slew."
+
+# Chain hold at the endpoints that still miss it
+lassign [hold_chains 5 10 18 BUFx2_ASAP7_75t_L] chains buffers skipped
+
+# Legalize, then route what moved
+detailed_placement
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]
+        || [string match hold_chain_* $name]} {
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+utl::info FLW 82 "[dict size $touched] nets to route again."
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Fill again and write the database for the final report
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_eco_start.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
