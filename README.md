@@ -73,7 +73,7 @@ Figures name the run that made them. "Open" means not measured yet.
 | Half-load power | at most 60% of full load | 57.98% (final netlists, TT) | `make power-check`, ca11ccd |
 | Static IR drop | 0.8% tile, 2.2% engine | 0.37% tile; engine 3.31% VDD, 2.86% VSS (miss) | runs/tile_eco_1.rst, 239d01b; runs/engine_route_2.rst, ca11ccd |
 | Coverage, lines and branches | 90% | tile 99.0% and 98.2%, engine 99.6% and 98.9% | `signoff run --only coverage`, dbabd39 |
-| Mutants caught, engine | 85% of 30, 70% of 20 | 28 of 30, 18 of 20 | `make ci`, 3f3ae8b |
+| Mutants caught, engine | 85% of 30, 70% of 20 | 28 of 30, 18 of 20; the four survivors change no result at the ports | runs/mutants_2.rst, 7e762ed |
 | Mutants caught, tile | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | tile sign-off run, 1b86eb4 |
 
 ## Open items
