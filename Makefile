@@ -46,6 +46,12 @@ route-tile:
 synth-engine:
 	$(FLOW) slic_engine yosys
 
+# Trial: the engine synthesized with each flop's polarity chosen to save inverters (variant polarity)
+synth-engine-polarity:
+	$(FLOW) slic_engine yosys --variant polarity \
+		--set "SYNTH_CANONICALIZE_TCL=$(CURDIR)/flow/slic_engine/canonicalize.tcl" \
+		--set "REGISTER_POLARITY=$(CURDIR)/flow/scripts/register_polarity.py $(CURDIR)/flow/scripts/register_polarity.v"
+
 # The engine's floorplan is judged with the placed tile's views before the tile is routed.
 trial-engine: tile-placed-views
 	$(FLOW) slic_engine report --variant trial --set TILE_VIEW_DIR=base/views_3_place
