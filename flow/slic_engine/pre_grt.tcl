@@ -29,7 +29,9 @@ proc ::repair_timing_helper { args } {
   estimate_parasitics -global_routing
 
   set tile [tile_insertion [lindex $::env(SLOW_BLOCK_LIBS) 0]]
-  rebalance_clock 4 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L
+  # REBALANCE_GATES=stop keeps delay out of the gated branches (a probe of the run of 30b58be)
+  set gates [expr {[info exists ::env(REBALANCE_GATES)] ? $::env(REBALANCE_GATES) : "through"}]
+  rebalance_clock 4 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L $gates
 
   # Estimate from placement once first: after the edits above, repair_timing otherwise stops with
   # EST-0104 (inconsistent parasitics state).

@@ -20,6 +20,7 @@ namespace eval rebalance {
     variable delay_master ""
     variable step 0.0
     variable count 0
+    variable gates through
 }
 
 # The tiles' own insertion delay at the slow corner, from their timing view
@@ -144,6 +145,7 @@ proc rebalance::delay_input {term stages} {
 proc rebalance::place {net targets memo_name applied tolerance} {
     upvar 1 $memo_name memo
     variable step
+    variable gates
     set inserted 0
     foreach term [children $net] {
         set output [output_net [$term getInst]]
@@ -158,6 +160,12 @@ proc rebalance::place {net targets memo_name applied tolerance} {
         if {$stages > 0} {
             delay_input $term $stages
             incr inserted $stages
+        }
+        # With gates set to stop, a clock gate takes the delay of its whole branch in front of its
+        # clock pin, and its branch stays as the tree step built it: delay put below a gate leaves
+        # the gate early, and its enable, launched by the later registers, misses setup.
+        if {$gates eq "stop" && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+            continue
         }
         incr inserted [place $output $targets memo [expr {$applied + $stages * $step}] $tolerance]
     }
@@ -374,7 +382,8 @@ proc split_clock_nets {limit group_size master_name} {
 # The whole rebalance as the global-route step runs it: rounds of rebalance_round, each routed
 # incrementally and measured again, then one pass of hold chains. Needs global-route parasitics
 # on entry and leaves them estimated again on exit.
-proc rebalance_clock {rounds percentile tile_insertion sram_lead hold_margin hold_fast hold_slow hold_cell} {
+proc rebalance_clock {rounds percentile tile_insertion sram_lead hold_margin hold_fast hold_slow hold_cell {gates through}} {
+    set rebalance::gates $gates
     # Build the timing graph first: pin arrivals read before it crash the timer
     utl::info FLW 98 [format "Before the rebalance: setup %.1f ps, hold %.1f ps." \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
