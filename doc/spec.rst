@@ -427,6 +427,21 @@ through a clock buffer of its own beside its clock pin, at the net whose
 arrival lies nearest to 75 ps ahead of the registers that write it, because
 the macros want 50 ps of hold on every input.
 
+The tree is balanced on placement estimates, and on the global routes the
+ungated registers came about 150 ps before the gated branches and the east
+tile columns about 65 ps after the west ones (runs/engine_rebalance_probe.rst).
+The global-route step therefore first splits every clock net whose registers
+see more than 55 ps of slew at the slow corner into groups of about eight,
+each behind a buffer of its own, and then balances the tree again on the
+global routes. From the clock port down, each clock cell gets in front of
+its input a chain of delay buffers as long as the smallest lateness of
+every sink below it, against the 95th percentile of the registers'
+arrivals, the tile pins one tile insertion delay ahead of that and the
+SRAMs 75 ps ahead. Hold chains at the endpoints that still miss hold follow,
+then the flow's setup repair. Delay put below a clock gate leaves the gate
+early against the registers that launch its enable, so the gated branches
+can be kept as the tree step built them (runs/engine_grt_4.rst).
+
 Clock and budgets
 ~~~~~~~~~~~~~~~~~
 

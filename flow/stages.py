@@ -58,6 +58,8 @@ STEP_HOOKS = {
     "PRE_RESIZE_TCL": "3_4_place_resized", "POST_RESIZE_TCL": "3_4_place_resized",
     "PRE_DETAIL_PLACE_TCL": "3_5_place_dp", "POST_DETAIL_PLACE_TCL": "3_5_place_dp",
     "PRE_CTS_TCL": "4_1_cts", "POST_CTS_TCL": "4_1_cts",
+    # The engine's clock procedures, read by its tree step and again at global route
+    "REBALANCE_TCL": "4_1_cts",
     # The flow's own SDC is read again only after the tree is built.
     "FUNC_SDC": "4_1_cts",
     "PRE_GLOBAL_ROUTE_TCL": "5_1_grt", "POST_GLOBAL_ROUTE_TCL": "5_1_grt",

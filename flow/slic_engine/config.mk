@@ -62,6 +62,7 @@ export CAP_MARGIN = 20
 
 # Clock tree
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/slic_engine/pre_cts.tcl
+export REBALANCE_TCL = $(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/slic_engine/post_cts.tcl
 
 # Detailed routing

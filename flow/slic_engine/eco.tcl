@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(ECO_SOURCE)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco_start.odb
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_eco_start.sdc
 load_design 6_eco_start.odb 6_eco_start.sdc
-source $::env(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
+source $::env(REBALANCE_TCL)
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef

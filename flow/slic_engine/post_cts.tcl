@@ -14,7 +14,7 @@
 # Coordinates are in um; every buffer stands in a gap between the SRAMs of the spine, and detailed
 # placement legalizes it.
 
-source $::env(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
+source $::env(REBALANCE_TCL)
 
 set block [ord::get_db_block]
 set ::clock_buffer_master BUFx24_ASAP7_75t_L

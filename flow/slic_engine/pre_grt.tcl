@@ -16,7 +16,7 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # setup repair follows. The resizer's own hold repair at global route fixed about three endpoints a
 # minute (runs/engine_route_1.rst), so hold is left to the chains, once before and once after setup
 # repair.
-source $::env(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
+source $::env(REBALANCE_TCL)
 
 proc ::repair_timing_helper { args } {
   # Split the clock nets that end too wide

@@ -21,6 +21,7 @@ namespace eval rebalance {
     variable step 0.0
     variable count 0
     variable gates through
+    variable chain_count 0
 }
 
 # The tiles' own insertion delay at the slow corner, from their timing view
@@ -260,7 +261,6 @@ proc hold_chains {margin fast_step slow_step master_name} {
     set chains 0
     set buffers 0
     set skipped 0
-    set index 0
     foreach plan $plans {
         lassign $plan inst_name pin_name slack pin
         set stages [expr {int(ceil(($margin - $slack) / $fast_step))}]
@@ -293,9 +293,14 @@ proc hold_chains {margin fast_step slow_step master_name} {
         set net [$term getNet]
         lassign [$inst getLocation] x y
         $term disconnect
+
+        # Number the chains past every chain already in the database, from this call or an earlier one
+        while {[$block findInst "hold_chain_${rebalance::chain_count}_0"] ne "NULL"} {
+            incr rebalance::chain_count
+        }
         for {set stage 0} {$stage < $stages} {incr stage} {
-            set buffer [odb::dbInst_create $block $master "hold_chain_${index}_$stage"]
-            set output [odb::dbNet_create $block "hold_chain_${index}_$stage"]
+            set buffer [odb::dbInst_create $block $master "hold_chain_${rebalance::chain_count}_$stage"]
+            set output [odb::dbNet_create $block "hold_chain_${rebalance::chain_count}_$stage"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output
             $buffer setLocation $x $y
@@ -305,7 +310,7 @@ proc hold_chains {margin fast_step slow_step master_name} {
         $term connect $net
         incr chains
         incr buffers $stages
-        incr index
+        incr rebalance::chain_count
     }
     utl::info FLW 92 "Hold chains: $chains endpoints, $buffers buffers; $skipped endpoints left for lack of setup slack."
     return [list $chains $buffers $skipped]
