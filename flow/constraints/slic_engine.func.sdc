@@ -53,3 +53,11 @@ budget $outside {s_cmd_* m_sts_*} 445
 
 # Reset and scan
 budget $outside {rst_n scan_*} 445
+
+# Scan input setup
+# Every scan flop's SE is scan_en, which this mode holds at 0, so a value at a scan_in port never
+# reaches a register here; the shift mode times these paths. At the functional period the wire from
+# the east scan ports to a west tile's first scan flop missed setup by 126 ps after placement
+# (runs/engine_grt_4.rst). Hold stays timed. The scan shift simulation (make scan-check) shifts
+# every chain with scan_en as the only enable.
+set_false_path -setup -from [get_ports scan_in*]
