@@ -27,3 +27,5 @@ tile_eco_1 (rebuilt),2026-12-22,ca11ccd,slic_tile (5 units),GDS and sign-off (SI
 engine_route_3,2026-12-22,8c73000 (flow inputs),slic_engine,GDS and whole sign-off in four parts (repeats engine_route_2),-104.6,-11201.6,-223.0,0,3,91739.1,87922
 engine_rebalance_probe,2026-12-22,b68ccd9,slic_engine,global route (probe: rebalance and hold chains),-182.9,n/a,-67.1,n/a,n/a,n/a,n/a
 engine_rebalance_probe (setup repair),2026-12-22,b68ccd9,slic_engine,global route (probe: then setup repair),-135.9,-855.8,-67.2,n/a,n/a,n/a,n/a
+engine_grt_4,2026-12-23,30b58be,slic_engine,global route (stopped after setup repair; not routed),-359.1,-6728.8,-104.6,0,n/a,n/a,n/a
+engine_grt_4 (probe: gated branches left alone),2026-12-23,718c8d8,slic_engine,global route (probe: rebalance and hold chains),-416.5,n/a,-235.9,0,n/a,n/a,n/a

@@ -17,23 +17,26 @@ doc/design_review.rst. Run records are in runs/.
 
 ## Status
 
-Figures come from the build of this checkout's flow from an empty build
-folder (flow inputs as at 8c73000, RTL of ca11ccd; runs/engine_route_3.rst),
-which repeated runs/engine_route_2.rst exactly, unless a row names another
-run. The tile is signed off (SIGNOFF PASS, rebuilt again with the same
-figures); the engine, and so the design, is not. Both levels are routed to
-GDS. Every sign-off check has now run on the routed engine, in four parts
-of one build (runs/engine_route_3.rst lists them): the engine routes on the
-frozen outline to 3 spacing violations, but misses hold by up to 224 ps on
-4,611 endpoints, setup by 254 ps on a scan input, its size, slew, IR drop,
-clock slew and port-skew limits, and the equivalence checks (against the
-synthesized netlist and the RTL) at the tiles' first scan inputs. Each miss is a row of signoff/pending.
+Routed figures come from the build of the flow inputs of 8c73000 (RTL of
+ca11ccd; runs/engine_route_3.rst) unless a row names another run. The tile
+is signed off (SIGNOFF PASS). The engine, and so the design, is not: on that
+routed build it misses hold by up to 224 ps on 4,611 endpoints, setup by
+254 ps on a scan input, its size, slew, IR drop, clock slew and port-skew
+limits, DRC at the north edge and the equivalence checks at the tiles'
+first scan inputs. Each miss is a row of signoff/pending.
 
-A probe on the engine's global routes (runs/engine_rebalance_probe.rst)
-traced the hold misses to the clock tree's balance on placement estimates:
-balancing the tree again on the global routes, then one pass of hold
-chains, took hold from -334 ns in all to -1 ns, and setup repair after it
-left -135.9 ps on 33 endpoints. The flow does not run it yet.
+The flow has changed since that build, and the engine has not been routed
+with the changes yet (runs/engine_grt_4.rst): each chain runs through its
+tile first (the fix for the equivalence misses), scan input setup is false
+in the functional mode, repair keeps 25% slew and 20% capacitance margin,
+the M8 straps pair every 10 um and stay 4 um inside the north and south
+edges (the DRC cause), and the global-route step splits clock nets over
+55 ps of slew and balances the tree again on the global routes before its
+setup repair. The engine's run of 30b58be reached global route with 0
+overflows, but the rebalance left the clock gates early against the
+registers that launch their enables, and setup repair ended at -359 ps on
+the spine I/O run gate's enable, so it was not routed. The next step is a
+path of its own for that enable, then the routed run.
 
 RTL freeze is declared (doc/spec.rst, RTL freeze): the RTL is frozen at
 7d58917 with one change after it, ca11ccd, which takes `start_valid` out of
@@ -64,43 +67,50 @@ Figures name the run that made them. "Open" means not measured yet.
 | Engine after global route | met | setup -83.6 ps after repair; hold -195.3 ps on 6,753 endpoints, repair stopped | runs/engine_cts_2.rst, 9df0256 |
 | Engine detailed routing and GDS | routed | routed to GDS, 3 M4 spacing violations; setup -104.6 ps, hold -223.0 ps (flow, extracted) | runs/engine_route_2.rst, ca11ccd; repeated in runs/engine_route_3.rst |
 | Engine hold, global-route probe | met | -1.0 ns in all on 92 endpoints after a rebalance and hold chains (-334.2 ns on 4,583 before); -67.2 ps on 95 after setup repair, setup -135.9 ps on 33 | runs/engine_rebalance_probe.rst, b68ccd9 |
+| Engine global route, run 4 | no overflow, timing nearly met | 0 overflows; setup -359.1 ps after repair (run gate enable), hold -104.6 ps after the hold chains; not routed | runs/engine_grt_4.rst, 30b58be |
 | Engine sign-off | SIGNOFF PASS | not passed: size, equiv, rtl, electrical, slack, clocks, ir, routing and drc fail (3 via enclosure markers on the north edge); structure passes with the fixed outputs listed; levels, lvs, gatesim, power pass | runs/engine_route_3.rst |
 | Tile cells | planned 26,000, limit 52,000 | 30,880 synthesized, 34,506 routed (size check passes) | runs/tile_synth_units.rst, runs/tile_route_2.rst |
-| Engine cells of its own | planned 14,000, size check 1.5 x 28,000 | 43,326 synthesized, buffers and ties aside (miss) | runs/engine_route_3.rst |
+| Engine cells of its own | planned 14,000, size check 1.5 x 28,000 | 43,326 synthesized, buffers and ties aside (miss); 41,330 in a register-polarity trial, not used yet | runs/engine_route_3.rst; runs/engine_synth_size.rst |
 | SLVT share | at most 28% of cells | 9.4% tile, 3.4% engine | `make block-metrics-tile`, 239d01b; `make block-metrics-engine`, ca11ccd |
 | Flops behind clock gates | at least 90% | 93.7% tile, 94.3% engine | `make block-metrics-tile`, 239d01b; `make block-metrics-engine`, ca11ccd |
 | Idle power | at most 15% of full load | 11.19% (final netlists, TT) | `make power-check`, ca11ccd |
 | Half-load power | at most 60% of full load | 57.98% (final netlists, TT) | `make power-check`, ca11ccd |
-| Static IR drop | 0.8% tile, 2.2% engine | 0.37% tile; engine 3.31% VDD, 2.86% VSS (miss) | runs/tile_eco_1.rst, 239d01b; runs/engine_route_2.rst, ca11ccd |
+| Static IR drop | 0.8% tile, 2.2% engine | 0.37% tile; engine 3.31% VDD, 2.86% VSS (miss; the M8 pitch is halved since, not measured) | runs/tile_eco_1.rst, 239d01b; runs/engine_route_2.rst, ca11ccd |
 | Coverage, lines and branches | 90% | tile 99.0% and 98.2%, engine 99.6% and 98.9% | `signoff run --only coverage`, dbabd39 |
 | Mutants caught, engine | 85% of 30, 70% of 20 | 28 of 30, 18 of 20; the four survivors change no result at the ports | runs/mutants_2.rst, 7e762ed |
 | Mutants caught, tile | 85% of 30, 70% of 20 | 28 of 30, 16 of 20 | tile sign-off run, 1b86eb4 |
 
 ## Open items
 
-Each is a row of signoff/pending with its figure.
+Each is a row of signoff/pending with its figure from runs/engine_route_3.rst.
 
-- Engine hold: 4,611 endpoints miss at FF (worst -224.3 ps, the
-  accumulator's address into its SRAM; each tile into its result registers;
-  scan-input hops). The tree step balances on placement estimates, and on
-  the global routes the ungated registers arrive about 150 ps before the
-  gated branches and the east tile columns about 65 ps after the west ones.
-  Next: run the rebalance and the hold chains of the probe in the
-  global-route step ahead of setup repair, with the run gate's clock gate
-  given its share (runs/engine_rebalance_probe.rst).
-- Engine setup: -253.8 ps at SS from `scan_in[4]` to a reader scan input,
-  untimed in the flow's constraints; output hold at FF -27.0 ps on 58
-  status outputs.
-- Engine slew (429 pins over at SS, data nets), one capacitance miss, clock
-  slew 176 ps on 77 pins, port-register skew 82.9 ps against 44.45, IR drop
-  3.31% against 2.2%, 3 M4 spacing violations at SRAM read_data[0] pins, 3
-  V7 enclosure markers on the north edge (drc, cause not traced).
-- Equivalence: each tile's scan_in[0] is fed by the spine's chain instead of
-  the scan port; stitching the tile first and the spine after it would keep
-  the RTL's connection.
-- The engine's own logic is 43,326 cells against the size check's 42,000.
+- Engine setup and hold. The routed build misses hold by up to 224 ps on
+  4,611 endpoints, from the tree's balance on placement estimates. The
+  global-route step now balances the tree on the global routes, but its
+  first run left setup at -359 ps on the run gate's enable, whose gate is
+  clocked at the top of the tree while its enable comes from a reset
+  register with thousands of loads (runs/engine_grt_4.rst). That tree's own
+  hold repair put in 21,665 buffers at 30 ps of margin, most of them on
+  scan links. Output hold on 58 status outputs missed by 27 ps.
+- Engine slew, capacitance, clock slew, port-register skew and IR drop: the
+  flow's margins, the clock-net split and the denser M8 address them, but
+  none has been measured on a routed engine.
+- DRC: the cause of the V7 enclosure markers is traced to the top M8 strap
+  and fixed in the grid (0 short V7 arrays at floorplan); 3 M4 spacing
+  violations at SRAM read_data[0] pins remain untreated.
+- Equivalence: fixed in the stitching, not yet routed.
+- The engine's own logic is 43,326 cells against the size check's 42,000; a
+  register-polarity trial gives 41,330 but has not been through the
+  equivalence and RTL checks (runs/engine_synth_size.rst).
 - Flat timing fails (`make flat-timing`), as the engine's slack check does.
 - The six-stream throughput goal (4.51 Gpixel/s with five distance units).
+- The tile was not rebuilt after the shared stitching script changed (only
+  its engine part changed), so `make route-engine` builds the tile again
+  first.
+- The engine's ECO stage (flow/slic_engine/eco.tcl: drivers of slow nets
+  upsized, hold chains, incremental routing) has run on the routed build of
+  runs/engine_route_3.rst only as far as its edits (835 drivers upsized,
+  62,889 nets to route again); it has not routed or been used.
 
 ## Tools
 
@@ -117,6 +127,7 @@ is the project's sign-off, and only `SIGNOFF PASS` from it is signed off.
 | `make signoff` | every level to GDS, `signoff run` at each level, then the own scripts; takes hours |
 | `make route-tile`, `make tile-views` | the tile to GDS with its timing ECO, and its views for the engine |
 | `make route-engine` | the engine to GDS, on the routed tile's views |
+| `make synth-engine-polarity` | the engine's synthesis with each flop's polarity chosen to save inverters (a trial, runs/engine_synth_size.rst) |
 | `make trial-engine` | the engine through placement on the tile's placed views |
 | `make block-metrics-tile`, `make block-metrics-engine` | SLVT share, clock-gating coverage, utilization, skew and insertion delay |
 | `make flat-timing` | both levels' final netlists timed flat in every mode and corner |
