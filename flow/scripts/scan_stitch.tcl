@@ -99,6 +99,24 @@ proc link_chain {flops source sink} {
     $sink connect $net
 }
 
+# Drive a scan_out port from a new buffer at its pin; returns the buffer's input
+# The buffer stands at the pin's x, inside the core, and at the y given.
+proc port_buffer {port chain y} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    $port disconnect
+    set output_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
+    $port connect $output_net
+    set buffer [odb::dbInst_create $block $master "scan_out_${chain}_buffer"]
+    [$buffer findITerm Y] connect $output_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin_box xMin]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return [$buffer findITerm A]
+}
+
 set block [ord::get_db_block]
 set design [$block getName]
 set bin [ord::microns_to_dbu 2.16]
@@ -117,21 +135,11 @@ if {$design eq "slic_tile"} {
     # net, which then feeds the first flop, and a new buffer at the pin drives scan_out from the
     # last flop.
     set chain 0
-    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set core [$block getCoreArea]
     foreach order [cut_into [gate_order $flops $bin] 4] {
         set port [$block findBTerm "scan_out\[$chain\]"]
         set source [$port getNet]
-        $port disconnect
-        set output_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
-        $port connect $output_net
-        set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
-        [$buffer findITerm Y] connect $output_net
-        set pin_box [[lindex [$port getBPins] 0] getBBox]
-        set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
-        $buffer setLocation $x [$core yMin]
-        $buffer setPlacementStatus PLACED
-        link_chain $order $source [$buffer findITerm A]
+        link_chain $order $source [port_buffer $port $chain [$core yMin]]
         puts $report "$chain [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
         incr chain
     }
@@ -176,17 +184,9 @@ if {$design eq "slic_tile"} {
             }
         }
         if {[$port getNet] eq $source && ![llength $loads]} {
-            $port disconnect
-            set output_net [odb::dbNet_create $block "scan_out_${chain}_chain"]
-            $port connect $output_net
-            set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
-            [$buffer findITerm Y] connect $output_net
             set pin_box [[lindex [$port getBPins] 0] getBBox]
-            set x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$pin_box xMin]))}]
             set y [expr {max([$core yMin], min([$core yMax] - [$buffer_master getHeight], [$pin_box yMin]))}]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set sink [$buffer findITerm A]
+            set sink [port_buffer $port $chain $y]
         } elseif {[$port getNet] ne $source && [llength $loads] == 1} {
             set sink [lindex $loads 0]
         } else {
