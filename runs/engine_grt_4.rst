@@ -89,6 +89,13 @@ tree step's hold margin needs to leave the shift paths less buffered, and
 the global-route step's time (1 h 58 min, 51 min of it in setup repair)
 needs to come down. Nothing of this run was routed or signed off.
 
+After this record the tree step clones every clock gate with more than 32
+sinks by location before the tree is built (flow/slic_engine/pre_cts.tcl),
+so that each gate stands near its registers and is clocked late in the tree.
+On this run's placed database it made 384 clones beside the 179 gates
+(the run gate in 20 parts, none over 32 sinks), and detailed placement
+legalized them. No tree, route or timing has been run with it yet.
+
 Not checked: the probe's setup repair was still running when this record
 was written; the tile was not rebuilt with the shared stitching script's
 new content (its part of the script is unchanged).
