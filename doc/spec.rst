@@ -414,11 +414,6 @@ holds every port register within 11 ps of the mean.
 The engine's tree is built from the data flow, not by the tree builder
 alone (runs/engine_cts_2.rst). The tiles and SRAMs leave the clock net
 while the builder makes the tree of the spine's registers and clock gates.
-Before that, every clock gate with more than 32 sinks is split by location
-into clones of up to 32 sinks with the same enable, gates before the gates
-that drive them, because the builder puts a gate at the top of its branch:
-under the spine I/O run gate the branch took about 640 ps, and the gate's
-enable, launched by a register at the bottom of the tree, missed setup.
 The tiles then get a trunk of their own: five repeater stages from the
 west clock port along the spine's center line to the engine's center, then
 an H of equal branches to the four tile columns, each column tap driving the

@@ -89,12 +89,29 @@ tree step's hold margin needs to leave the shift paths less buffered, and
 the global-route step's time (1 h 58 min, 51 min of it in setup repair)
 needs to come down. Nothing of this run was routed or signed off.
 
-After this record the tree step clones every clock gate with more than 32
-sinks by location before the tree is built (flow/slic_engine/pre_cts.tcl),
-so that each gate stands near its registers and is clocked late in the tree.
-On this run's placed database it made 384 clones beside the 179 gates
-(the run gate in 20 parts, none over 32 sinks), and detailed placement
-legalized them. No tree, route or timing has been run with it yet.
+Clock gate cloning (run 5, tried and taken out)
+-----------------------------------------------
+
+A trial of the tree step (5b3b2b1, from synthesis with the flow of that
+commit) first cloned every clock gate with more than 32 sinks by location
+(384 clones beside the 179 gates, the run gate in 20 parts), so that each
+gate would stand near its registers. It did not move the gates' clocks
+later: the clones still head branches with gates of their own, and the
+enable net now fans out across the spine. The tree step's setup repair
+started at -1,283.0 ps on a run gate clone's enable and ended at -201.3 ps
+on the run gate's enable (-179.2 ps without clones, run 4), so the change
+was reverted and the tree step was stopped before its hold repair ended.
+
+The path that binds, after run 4's tree with placement parasitics::
+
+    u_reset.tile_rst_n/CLK    1109.4 ps  (16 delay buffers, 410 ps, on the ungated branch)
+    u_io.u_run_gate.u_icg/ENA 1497.2 ps  arrival
+    u_io.u_run_gate.u_icg/CLK  469.5 ps  (+ 889 ps), required 1317.9 ps
+
+The register that launches the enable is clocked about 640 ps after the
+gate. What is left to try is a register of its own for each root gate's
+enable, clocked from the gate's own tap, which the RTL's reset pipeline
+does not have today.
 
 Not checked: the probe's setup repair was still running when this record
 was written; the tile was not rebuilt with the shared stitching script's

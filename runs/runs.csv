@@ -29,3 +29,4 @@ engine_rebalance_probe,2026-12-22,b68ccd9,slic_engine,global route (probe: rebal
 engine_rebalance_probe (setup repair),2026-12-22,b68ccd9,slic_engine,global route (probe: then setup repair),-135.9,-855.8,-67.2,n/a,n/a,n/a,n/a
 engine_grt_4,2026-12-23,30b58be,slic_engine,global route (stopped after setup repair; not routed),-359.1,-6728.8,-104.6,0,n/a,n/a,n/a
 engine_grt_4 (probe: gated branches left alone),2026-12-23,718c8d8,slic_engine,global route (probe: rebalance and hold chains),-416.5,n/a,-235.9,0,n/a,n/a,n/a
+engine_cts_5 (clock gate clones; reverted),2026-12-23,5b3b2b1,slic_engine,clock tree (setup repair; stopped in hold repair),-201.3,-23999.1,n/a,n/a,n/a,n/a,n/a
