@@ -35,8 +35,11 @@ edges (the DRC cause), and the global-route step splits clock nets over
 setup repair. The engine's run of 30b58be reached global route with 0
 overflows, but the rebalance left the clock gates early against the
 registers that launch their enables, and setup repair ended at -359 ps on
-the spine I/O run gate's enable, so it was not routed. The next step is a
-path of its own for that enable, then the routed run.
+the spine I/O run gate's enable, so it was not routed. Cloning the clock
+gates by location did not help (-201 ps after the tree) and was taken out
+again. The enable is launched by a reset register clocked about 640 ps after
+the gate, so the next step is a register of its own for that enable,
+clocked from the gate's tap, then the routed run.
 
 RTL freeze is declared (doc/spec.rst, RTL freeze): the RTL is frozen at
 7d58917 with one change after it, ca11ccd, which takes `start_valid` out of
