@@ -157,5 +157,7 @@ metrics' failing bad input, the tile's placed views, engine synthesis, and
 `signoff run --early` at both levels. It prints `N passed, N failed` last.
 The landing run of commit 8c73000 (8 threads, a clean clone, an empty
 HOME) passed in 38 minutes (2,258 s); the aim of 20 minutes is not met,
-mostly because of the two mutant checks and the tile's placement.
+mostly because of the two mutant checks and the tile's placement. A clean
+clone of 5b3b2b1 passed all 13 steps in 52 minutes at 4 threads beside other
+runs; the commits after it change no file that `make ci` reads.
 Build outputs go to build/.
