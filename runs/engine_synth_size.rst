@@ -59,6 +59,6 @@ inverted flops carry ``$dff.inverted`` in their names. The equivalence,
 RTL and gate-level simulation checks were not run on this netlist. The RTL
 check compares registers by name and start state, so the inverted flops
 must be confirmed there first. The flow does not use the trial yet: the
-engine's routed run of this session had started from the committed
+engine's run 4 (runs/engine_grt_4.rst) had started from the committed
 synthesis, and a change of synthesis costs a whole engine run. The size
 check's miss stays listed.
