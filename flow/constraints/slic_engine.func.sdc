@@ -61,3 +61,11 @@ budget $outside {rst_n scan_*} 445
 # (runs/engine_grt_4.rst). Hold stays timed. The scan shift simulation (make scan-check) shifts
 # every chain with scan_en as the only enable.
 set_false_path -setup -from [get_ports scan_in*]
+
+# Scan output setup
+# scan_out carries chain data only in shift mode, which the shift mode times at its own period; the
+# integration notes give it as valid only in shift, so the SoC never samples it in functional mode.
+# Each chain ends with the spine segment of its tile, so the last flop of a west segment drives the
+# east edge across about 450 um, which missed the functional budget by 704 ps after the tree
+# (runs/engine_cts_6.rst). Hold stays timed.
+set_false_path -setup -to [get_ports scan_out*]
