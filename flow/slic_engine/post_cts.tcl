@@ -102,13 +102,24 @@ foreach x [list $x0 $x1] index {0 1} {
 foreach x [list $x2 $x3] index {2 3} {
     dict set column_nets $x [clock_line clk_column_$index $east [list [list $x $spine_y]]]
 }
+# Each tile pin gets a buffer of its own beside it: a column tap that drove both tiles of its column
+# over 200 um gave their pins 133 ps of slew at the slow corner (run 6).
 set tile_pins {}
+set tile_index 0
 foreach entry $::tile_clocks {
     set name [lindex $entry 0]
-    [[$block findInst $name] findITerm clk] connect [dict get $column_nets [dict get $tile_pin_x $name]]
+    set term [[$block findInst $name] findITerm clk]
+    set box [$term getBBox]
+    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    # One um off the pin, on the spine's side
+    set buffer_y [expr {$pin_y < $spine_y ? $pin_y + 1 : $pin_y - 1}]
+    set tile_net [clock_line clk_tile_$tile_index [dict get $column_nets [dict get $tile_pin_x $name]] \
+        [list [list [dict get $tile_pin_x $name] $buffer_y]]]
+    $term connect $tile_net
     lappend tile_pins [get_pins $name/clk]
+    incr tile_index
 }
-utl::info FLW 58 "Built the tiles' clock trunk: 5 stages to the center at x $center_x um, 4 to each tile column."
+utl::info FLW 58 "Built the tiles' clock trunk: 5 stages to the center at x $center_x um, 4 to each tile column, 1 beside each tile pin."
 
 # 2. Register tree at the center
 # The builder's tree starts with wire repeaters from the west port to its root buffers; the center
@@ -418,7 +429,9 @@ foreach entry $::sram_clocks {
     if {$gate eq ""} {
         clock_buffer clk_sram_${sram_index}_buf [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $y] $net $sram_net
     } else {
-        set copy [odb::dbInst_create $block [$gate getMaster] clk_sram_${sram_index}_gate]
+        # The copy is the library's ICGx4: the unit's own ICGx1 gave the macro's 25 fF clock pin
+        # 235 ps of slew at the slow corner (run 6).
+        set copy [odb::dbInst_create $block [[ord::get_db] findMaster ICGx4_ASAP7_75t_L] clk_sram_${sram_index}_gate]
         foreach pin {ENA SE} {
             [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
@@ -438,6 +451,110 @@ foreach entry $sram_aims {
     utl::info FLW 52 [format "%s clocked from %s (tree of %s, %.1f um away) beside its pin: %.1f ps, aim %.1f ps from %d write registers." \
         $name $net_name $root_name $distance [get_property [get_pins $name/clk] arrival_max_rise] $aim $writers]
 }
+
+# 4. Clock slew
+# On placement estimates the built tree left 59 clock nets over 55 ps of slew at the slow corner
+# (run 6, up to 170 ps on upper nets of the register tree that the builder laid out from the west
+# port). The driver of each net over the limit becomes the largest buffer or clock gate, and the
+# register nets still over it are cut into groups behind buffers of their own.
+proc clock_slew_repair {limit} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set swapped 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set worst 0.0
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            } elseif {[$term isInputSignal]} {
+                set slew [get_property [rebalance::pin_of $term] slew_max]
+                if {$slew ne "" && $slew > $worst} {
+                    set worst $slew
+                }
+            }
+        }
+        if {$worst <= $limit || $driver eq ""} {
+            continue
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set larger BUFx24_ASAP7_75t_L
+        } elseif {[string match ICG* $master]} {
+            set larger ICGx5_ASAP7_75t_L
+        } else {
+            continue
+        }
+        if {$master ne $larger} {
+            $driver swapMaster [[ord::get_db] findMaster $larger]
+            incr swapped
+        }
+    }
+    estimate_parasitics -placement
+    set split [split_clock_nets $limit 8 BUFx12f_ASAP7_75t_L]
+    estimate_parasitics -placement
+    utl::info FLW 65 "Clock slew: $swapped drivers upsized, $split split buffers for nets over $limit ps."
+}
+clock_slew_repair 50
+
+# 5. Balance the clock gates' branches
+# The builder balances each gate's own branch but not the gates against each other: on placement
+# estimates the gates' register groups came out with means from 620 to 811 ps, each group within
+# about 10 ps (run 6), and the hold repair and the global-route spread follow from it. Each early
+# branch gets the delay that it needs in front of its gate's clock pin, so that the gate stays as
+# early as its registers; the free registers, the tiles (one tile insertion ahead) and the SRAMs
+# (75 ps ahead) are delayed to the same target, the 95th percentile of the register arrivals.
+# The first round puts each gate's delay in front of its clock pin; the later rounds balance the
+# registers below the gates too (a few of the builder's gate branches spread over 100 ps), which
+# leaves those gates up to that much ahead of their registers, at the cost of their enables' setup.
+set rebalance::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set balance_target [rebalance_target 95]
+set balance_step 25.0
+for {set round 1} {$round <= 4} {incr round} {
+    set rebalance::gates [expr {$round == 1 ? "stop" : "through"}]
+    set inserted [rebalance_round $root $balance_target [tile_insertion [lindex $::env(SLOW_BLOCK_LIBS) 0]] 75 10 $balance_step]
+    estimate_parasitics -placement
+    set measured [rebalance_step]
+    if {$measured ne ""} {
+        set balance_step $measured
+    }
+    set arrivals [rebalance::register_arrivals]
+    utl::info FLW 66 [format "Balance round %d: %d delay buffers (element %.1f ps); registers %.1f to %.1f ps, tile pins at %.1f ps." \
+        $round $inserted $balance_step [lindex $arrivals 0] [lindex $arrivals end] [mean_arrival $tile_pins]]
+    if {!$inserted} {
+        break
+    }
+}
+
+# Registers that stay early share a leaf net with later ones, where no delay in front of a clock
+# cell can reach them alone: each gets a delay chain in front of its own clock pin.
+set early 0
+set early_stages 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set term [$inst findITerm CLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        continue
+    }
+    set need [expr {$balance_target - [rebalance::arrival [rebalance::pin_of $term]]}]
+    set stages [expr {int(($need - 5.0) / $balance_step)}]
+    if {$need > 20 && $stages > 0} {
+        rebalance::delay_input $term $stages
+        incr early
+        incr early_stages $stages
+    }
+}
+estimate_parasitics -placement
+set arrivals [rebalance::register_arrivals]
+set count [llength $arrivals]
+utl::info FLW 67 [format "Delayed %d early registers by %d stages; registers %.1f to %.1f ps (5%% at %.1f, 95%% at %.1f)." \
+    $early $early_stages [lindex $arrivals 0] [lindex $arrivals end] \
+    [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]]]
 
 # Keep the tree before repair, for analysis
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb

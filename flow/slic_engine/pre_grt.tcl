@@ -49,7 +49,9 @@ proc ::repair_timing_helper { args } {
   append_env_var setup_args SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var setup_args SETUP_MOVE_SEQUENCE -sequence 1
   append_env_var setup_args TNS_END_PERCENT -repair_tns 1
-  log_cmd repair_timing -setup {*}$setup_args {*}$args -verbose
+  # At most 1,500 moves: the setup repair of run 6 printed nothing for over an hour at global
+  # route and was stopped; whatever is left goes to the ECO stage on the routed database.
+  log_cmd repair_timing -setup {*}$setup_args {*}$args -max_iterations 1500 -verbose
 
   # Chain hold again on the repaired paths
   global_route -start_incremental
