@@ -533,7 +533,22 @@ to the same center. Each SRAM joins the tree of its own clock, through a
 clock buffer of its own beside its clock pin, at the net whose arrival lies
 nearest to 75 ps ahead of the registers that write it.
 
-The tree is balanced on placement estimates. The global-route step splits
+The tree builder balances each gate's own branch but not the gates against
+each other. On run 6's tree the gates' register groups had means from 620 to
+811 ps on placement estimates, each group within about 10 ps, and the
+global-route spread and the hold repair followed from that. The tree step
+therefore finishes the tree itself, on placement estimates at the slow
+corner. It gives each clock net whose sinks see more than 50 ps of slew the
+largest buffer or gate as driver and cuts the register nets still over that
+into groups behind buffers of their own, and each tile pin gets a buffer
+beside it. It then balances the whole tree to one target, the 95th
+percentile of the register arrivals: a delay chain goes in front of each
+early branch (in front of a gate's clock pin first, so that the gate stays
+as early as its registers), the tile pins aim at one tile insertion delay
+before the target and the SRAMs at 75 ps before it. Registers that share a
+leaf net with later ones get a chain in front of their own clock pin.
+
+The global-route step splits
 every clock net whose registers see more than 55 ps of slew into groups of
 about eight, each behind a buffer of its own, then balances the tree again
 on the global routes and adds hold chains at the endpoints that still miss

@@ -19,6 +19,10 @@ set_global_routing_layer_adjustment M4-M7 0.10
 source $::env(REBALANCE_TCL)
 
 proc ::repair_timing_helper { args } {
+  # Keep the routed and design-repaired database, so that the steps below can be tried again
+  # without the 50 minutes of routing and repair ahead of them
+  orfs_write_db $::env(RESULTS_DIR)/5_1_grt_design.odb
+
   # Split the clock nets that end too wide
   # At 55 ps of slew at the slow corner on the global routes, which leaves room for the 60 ps limit
   # at the typical corner after routing.

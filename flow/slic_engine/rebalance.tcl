@@ -127,6 +127,10 @@ proc rebalance::delay_input {term stages} {
     set net [$term getNet]
     $term disconnect
     for {set index 0} {$index < $stages} {incr index} {
+        # Number past the chains of an earlier step: the tree step builds some too
+        while {[$block findNet "clk_rebalance_$count"] ne "NULL"} {
+            incr count
+        }
         set name "clk_rebalance_$count"
         incr count
         set buffer [odb::dbInst_create $block $delay_master ${name}_buf]
@@ -349,6 +353,7 @@ proc split_clock_nets {limit group_size master_name} {
         }
     }
     set count 0
+    set split_index 0
     foreach entry $found {
         lassign $entry net sinks worst
         set groups [expr {max(2, int(ceil([llength $sinks] / double($group_size))))}]
@@ -364,7 +369,11 @@ proc split_clock_nets {limit group_size master_name} {
                 incr x $member_x
                 incr y $member_y
             }
-            set name "clk_split_$count"
+            # Number past the splits of an earlier step: the tree step splits some nets too
+            while {[$block findNet "clk_split_$split_index"] ne "NULL"} {
+                incr split_index
+            }
+            set name "clk_split_$split_index"
             set buffer [odb::dbInst_create $block $master ${name}_buf]
             set output [odb::dbNet_create $block $name]
             $output setSigType CLOCK
