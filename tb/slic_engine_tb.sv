@@ -10,6 +10,7 @@ module slic_engine_tb;
   localparam integer FRAME_SLOTS = 64;
   localparam integer DRAIN_CYCLES = 128;
   localparam integer REPORT_LIMIT = 8;
+  localparam real FULL_RATE_FLOOR = 4.455;
 
   // Run settings
   string test_name;
@@ -499,6 +500,14 @@ module slic_engine_tb;
         $display("FIGURE %s_gpix_s %0.4f", name.substr(0, name.len() - 5), rate);
         $display("bench: %s window: %0.3f Gpixel/s over %0d cycles, %0.1f%% of the 4.5 Gpixel/s peak",
                  name.substr(0, name.len() - 5), rate, cycle - window_start_cycle, rate / 4.5 * 100.0);
+
+        // Hold the full-load window to 99% of the peak
+        // With no back-pressure a tile stalls only for a center row that is not loaded yet, so this window
+        // runs at 99.8% of the peak, and a slower one has a tile waiting at crossings that it should pass.
+        if (value == 1 && back_pressure == 0 && rate < FULL_RATE_FLOOR) begin
+          check_errors = check_errors + 1;
+          note_error($sformatf("full-load window at %0.3f Gpixel/s, under the floor of %0.3f", rate, FULL_RATE_FLOOR));
+        end
       end
     end
   endtask
