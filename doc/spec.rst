@@ -381,7 +381,10 @@ at 92% of its peak with five distance units. The half-load window is
 therefore three streams sent in alternate bursts, so that the tiles are busy
 half the time. The testbench prints each window's pixel rate: in the
 workload the full-load window runs at 4.491 Gpixel/s (99.8% of the 4.5
-Gpixel/s peak) and the half-load window at 2.250 Gpixel/s (50.0%). The idle window has the clock running and the
+Gpixel/s peak) and the half-load window at 2.250 Gpixel/s (50.0%). The
+workload fails when its full-load window runs under 99% of the peak,
+because with no back-pressure a tile stalls only for a center row that is
+not loaded yet. The idle window has the clock running and the
 configuration held, with no frame.
 
 SRAM power is taken as 4 mW per 256x128 and 2.5 mW per 256x64 at full rate,
