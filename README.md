@@ -67,8 +67,8 @@ Figures name the run that made them. "Open" means not measured yet.
 | Idle power | at most 15% of full load | 11.19% (final netlists of two gate levels, TT); not measured on one level | `make power-check`, ca11ccd |
 | Half-load power | at most 60% of full load | 57.98% (final netlists of two gate levels, TT); not measured on one level | `make power-check`, ca11ccd |
 | Static IR drop | 0.6% tile, 2.4% engine | 0.397% VDD, 0.365% VSS tile; engine 3.31% VDD, 2.86% VSS on the old grid (miss; not measured on the denser M8) | runs/tile_route_3.rst; runs/engine_route_2.rst |
-| Coverage, lines and branches | 90% | tile 99.0% and 98.2%, engine 99.6% and 98.9% | CI run of ef324cb |
-| Mutants caught | 85% of 30, 70% of 20 | both levels pass the bars; engine survivors 16 and 20, tile survivors 21, 25 and 103 not answered yet | CI run of ef324cb |
+| Coverage, lines and branches | 90% | tile 100% and 100%, engine 99.9% and 99.5% | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
+| Mutants caught | 85% of 30, 70% of 20 | engine 28 of 30 and 18 of 20, tile 29 of 30 and 17 of 20; engine survivors 16 and 20 and tile survivors 21 and 103 are argued in the run record "Engine and tile mutants, draw at d2ba92f" | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
 
 ## Open items
 
@@ -83,8 +83,10 @@ Figures name the run that made them. "Open" means not measured yet.
   mode; only the flow's constraints make it false so far, because a change
   of the sign-off constraints rebuilds the engine from synthesis.
 - The tile's insertion misses the plan's 260 ps by about 39 ps.
-- Mutant survivors of the new draw (engine 16 and 20, tile 21, 25, 103) have
-  no better test yet. The earlier survivors are argued in runs/mutants_2.rst.
+- Mutant survivors engine 16 and 20 and tile 21 and 103 change no port
+  value in the bench's simulator, and engine 16 would show only in a
+  four-state simulation (run record "Engine and tile mutants, draw at
+  d2ba92f"). Tile survivors 106 and 109 have not been examined.
 - Power ratios, SLVT share and gating coverage have not been measured on
   final netlists of one gate level.
 - In a plain OpenSTA session the hand-off SDC of the shift mode leaves most
