@@ -6,14 +6,19 @@ export FLOW_HOME
 
 .PHONY: help
 help:
-	@echo "Flow:   synth-tile synth-tile-dist9 synth-tile-dist5 place-tile tile-views synth-engine place-engine ci-flow"
-	@echo "Checks: check-floorplan-tile check-floorplan-engine check-floorplan-bad"
-	@echo "Views:  image-tile image-engine view-tile view-engine"
-	@echo "Hand-off: views views-tile views-engine views-check-bad"
+	@echo "Flow:      synth-tile synth-tile-dist9 synth-tile-dist5 place-tile tile-placed-views tile-cts-views"
+	@echo "           route-tile tile-views synth-engine trial-engine place-engine route-engine ci-flow clean-flow"
+	@echo "Checks:    ci signoff model-check reset-check check-floorplan-tile check-floorplan-engine"
+	@echo "           flat-timing flat-timing-estimate block-metrics-tile block-metrics-engine"
+	@echo "           scan-check scan-check-tile scan-check-mini power-check"
+	@echo "Bad input: check-floorplan-bad flat-timing-bad block-metrics-bad scan-check-bad power-check-bad"
+	@echo "           views-check-bad"
+	@echo "Reports:   image-tile image-engine view-tile view-engine clock-report-tile clock-report-engine"
+	@echo "Hand-off:  views views-tile views-engine"
 
 # Flow
-# DFFHQx4 has no scan twin, so it is kept out of synthesis. The platform overwrites DONT_USE_CELLS,
-# so the whole list goes on ORFS's command line.
+# DFFHQx4 is kept out of synthesis because it has no scan twin. The platform overwrites
+# DONT_USE_CELLS, which is why the whole list is given on ORFS's command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW = python3 flow/stages.py --threads $(NUM_CORES) --set "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CURDIR)/build/flow \
@@ -40,7 +45,7 @@ tile-views:
 tile-placed-views:
 	$(FLOW) slic_tile placed-views
 
-# The tile's ECO variant starts from the routed base run; it is the tile that is signed off.
+# The tile's ECO variant starts from the routed base run and is the tile that is signed off.
 route-tile:
 	$(FLOW) slic_tile eco
 
@@ -73,7 +78,7 @@ check-floorplan-engine:
 	$(ORFS) $(ENGINE_CONFIG) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(CURDIR)/$(RESULTS)/slic_engine/base/3_place.odb
 
-# A tile whose scan pins lie on the north edge: the check must fail.
+# Read a tile whose scan pins lie on the north edge, and the check must fail
 check-floorplan-bad:
 	$(ORFS) $(TILE_CONFIG) FLOW_VARIANT=floorplan_bad run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(CURDIR)/tests/cases/floorplan_bad/slic_tile.def
@@ -99,15 +104,15 @@ view-tile view-engine: view-%:
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slic_$*/config.mk gui_3_place.odb
 
 # Hand-off views
-# Both levels' views for the SoC from their routed databases, with the hand-off SDC timed against
-# the original constraints; the flow is not run again.
+# Write both levels' views for the SoC from their routed databases and time the hand-off SDC
+# against the original constraints. The flow is not run again.
 .PHONY: views views-tile views-engine views-check-bad
 views: views-tile views-engine
 
 views-tile views-engine: views-%:
 	scripts/views.sh $*
 
-# The tile's hand-off SDC with one input budget moved by 20 ps: the check must fail.
+# Move one input budget of the tile's hand-off SDC by 20 ps, and the check must fail
 views-check-bad:
 	scripts/views.sh --bad tile
 
@@ -120,7 +125,8 @@ clean-flow:
 ci:
 	scripts/ci.sh
 
-# Every level to GDS, the sign-off command at each level, then the own scripts; takes hours
+# Build every level to GDS, then run the sign-off command at each level and the own scripts.
+# This takes hours.
 signoff:
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
@@ -130,28 +136,29 @@ reset-check:
 model-check:
 	python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 
-# Flat timing of both levels' final netlists and parasitics, every mode and corner
+# Time both levels' final netlists and parasitics flat, in every mode and corner
 .PHONY: flat-timing flat-timing-estimate flat-timing-bad block-metrics-tile block-metrics-engine block-metrics-bad
 flat-timing:
 	scripts/flat_timing.sh
 
-# Netlists and placement parasitics from the clock-tree databases: the figures are estimates.
+# The netlists and placement parasitics come from the clock-tree databases, and the figures are
+# estimates.
 flat-timing-estimate:
 	scripts/flat_timing.sh --estimate $(RESULTS)/slic_engine/base/4_cts.odb $(RESULTS)/slic_tile/base/4_cts.odb
 
-# Clock uncertainty widened past what the design meets: the check must fail.
+# Widen the clock uncertainty past what the design meets, and the check must fail
 flat-timing-bad:
 	scripts/flat_timing.sh --bad
 
-# SLVT share, clock-gating coverage, utilization, skew and insertion delay of a level
+# Report a level's SLVT share, clock-gating coverage, utilization, skew and insertion delay
 block-metrics-tile block-metrics-engine: block-metrics-%:
 	scripts/block_metrics.sh $*
 
-# The tile's placed database has no clock tree: the check must fail.
+# Read the tile's placed database, which has no clock tree, and the check must fail
 block-metrics-bad:
 	scripts/block_metrics.sh --bad tile
 
-# Scan shift through every chain of the final netlists, with capture cycles between shifts
+# Shift through every chain of the final netlists, with capture cycles between shifts
 .PHONY: scan-check scan-check-tile scan-check-bad scan-check-mini
 scan-check:
 	scripts/scan_shift.sh
@@ -159,25 +166,26 @@ scan-check:
 scan-check-tile:
 	scripts/scan_shift.sh --tile
 
-# A tile whose scan_en is registered at its boundary: the check must fail.
+# Register the tile's scan_en at its boundary, and the check must fail
 scan-check-bad:
 	scripts/scan_shift.sh --tile --bad scan-en
 
-# A small engine of three tile copies, which runs the engine's chain order before the engine is routed
+# Run the engine's chain order on a small engine of three tile copies before the engine is routed
 scan-check-mini:
 	python3 tests/scan/mini_engine.py 3 build/scan/mini_engine.v
 	scripts/scan_shift.sh --out build/scan/mini_engine build/scan/mini_engine.v $(RESULTS)/slic_tile/base/6_final.v
 
-# Power of the full-load, idle and half-load windows on the final netlists at TT
+# Report the power of the full-load, idle and half-load windows on the final netlists at TT
 .PHONY: power-check power-check-bad
 power-check:
 	scripts/power_ratios.sh
 
-# The full-load and idle windows swapped: the check must fail.
+# Swap the full-load and idle windows, and the check must fail
 power-check-bad:
 	scripts/power_ratios.sh --bad --reuse
 
-# Clock arrivals by leaf driver, clock wire by layer and hold endpoints of a routed level, fast corner
+# Report a routed level's clock arrivals by leaf driver, clock wire by layer and hold endpoints at
+# the fast corner
 .PHONY: clock-report-engine clock-report-tile
 clock-report-engine:
 	$(ORFS) $(ENGINE_CONFIG) CORNERS=fast CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_report.tcl \

@@ -1,8 +1,5 @@
 #!/bin/bash
 # Block metrics
-# Usage: scripts/block_metrics.sh [--bad] [--sdc FILE] [--spef FILE] tile|engine [DATABASE]
-# DATABASE defaults to the level's 6_final.odb, read with its 6_final.spef. --bad reads the
-# level's placed database, which has no clock tree, so the check must fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -12,7 +9,7 @@ fail() {
 }
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME does not name the flow directory"
 
-# Read the options
+# Read the options (--bad, --sdc FILE, --spef FILE), then the level (tile or engine) and a database
 bad=0
 sdc=""
 spef=""
@@ -30,7 +27,10 @@ case $1 in
   tile|engine) design=slic_$1 ;;
   *) fail "unknown level $1" ;;
 esac
-# The tile is signed off from its ECO run, the engine from its base run
+# Pick the database
+# The tile is signed off from its ECO run and the engine from its base run. The database is the
+# run's 6_final.odb unless one is named, and a 6_final.odb is read with the run's 6_final.spef.
+# --bad reads the placed database, which has no clock tree, and the check must fail on it.
 variant=base
 [ "$design" = slic_tile ] && variant=eco
 results=build/flow/results/asap7/$design/$variant

@@ -42,9 +42,9 @@ proc layer_number {name} {
 }
 
 # Trace one scan chain from its input port through buffers, inverters and scan flops
-# Repair can buffer a flop's output for its other loads, so each link is searched through the whole
-# buffer tree of the net. A link must reach exactly one scan input, or the output port at the end.
-# Returns the flops in chain order, or the reason the trace stopped.
+# Repair can buffer a flop's output for its other loads, and each link is therefore searched through
+# the whole buffer tree of the net. A link must reach exactly one scan input, or the end port.
+# The trace returns the flops in chain order, or the reason it stopped.
 proc chain_loads {net output} {
     set inputs {}
     set reached_output 0
@@ -106,8 +106,8 @@ proc trace_chain {block input output} {
     }
 }
 
-# Routing layers
-# Signal routing stops at MAX_ROUTING_LAYER. No pin lies above it, and only supply wires do.
+# Check the routing layers
+# Signal routing stops at MAX_ROUTING_LAYER. No pin may lie above it, only supply wires.
 set limits {slic_tile M6 slic_engine M7}
 set limit [dict get $limits $design]
 set setting $::env(MAX_ROUTING_LAYER)
@@ -143,7 +143,7 @@ foreach net [$block getNets] {
 }
 verdict supply_layers [expr {[dict size $high] == 0}] "supply wires above $supply_limit: [dict keys $high]"
 
-# Scan chains
+# Trace the scan chains
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {
@@ -168,8 +168,8 @@ if {$scan_flops == 0} {
 }
 
 if {$design eq "slic_tile"} {
-    # Utilization
-    # The outline comes from the synthesized cell area at 58%; placement adds buffers and resizing.
+    # Check the utilization
+    # The outline comes from the synthesized cell area at 58%, and placement adds buffers and resizing.
     set area 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -183,11 +183,11 @@ if {$design eq "slic_tile"} {
     verdict utilization [expr {abs($utilization - 58.0) <= 6.0}] \
         "[format %.1f $utilization]% of the core, target 58% within 6"
 
-    # Outline
+    # Check the outline
     set ratio [expr {double([$die dx]) / [$die dy]}]
     verdict aspect [expr {$ratio >= 1.8 && $ratio <= 2.2}] "[format %.2f $ratio]:1, target about 2:1"
 
-    # Pins on the south edge, by interface from west to east
+    # Check the pins on the south edge, by interface from west to east
     set off {}
     set spans {}
     set supply {}
@@ -248,13 +248,13 @@ if {$design eq "slic_tile"} {
 }
 
 if {$design eq "slic_engine"} {
-    # Outline
+    # Check the outline
     set ratio [expr {double([$die dx]) / [$die dy]}]
     verdict aspect [expr {$ratio >= 1.8 && $ratio <= 2.2}] "[format %.2f $ratio]:1, target 2:1"
 
-    # Tiles in two rows facing the spine
-    # Tiles 0 to 3 are the north row in R0 and tiles 4 to 7 the south row in MX, west to east,
-    # so that every tile's pin edge faces the spine.
+    # Check the tiles in two rows facing the spine
+    # Tiles 0 to 3 are the north row in R0 and tiles 4 to 7 the south row in MX, west to east.
+    # Each tile's pin edge then faces the spine.
     set tiles {}
     set srams {}
     set macros {}
@@ -307,7 +307,7 @@ if {$design eq "slic_engine"} {
     }
     verdict tile_rows [expr {[llength $problems] == 0}] "[join $problems {; }]"
 
-    # Macros inside the die, apart and placed
+    # Check that the macros are placed, inside the die and apart
     set problems {}
     foreach macro $macros {
         set box [$macro getBBox]
@@ -326,7 +326,7 @@ if {$design eq "slic_engine"} {
     }
     verdict macros [expr {[llength $problems] == 0}] "[llength $macros] macros; [join [lrange $problems 0 5] {; }]"
 
-    # SRAMs upright in the spine
+    # Check the SRAMs upright in the spine
     # The fakeram pins are on the west edge in R0 and on the east edge in MY.
     set problems {}
     set south [expr {[dict exists $tiles 4] ? [[[dict get $tiles 4] getBBox] yMax] : [$die yMin]}]
@@ -352,7 +352,7 @@ if {$design eq "slic_engine"} {
     verdict srams [expr {[llength $srams] == 14 && [llength $problems] == 0}] \
         "[llength $srams] SRAMs; [join [lrange $problems 0 5] {; }]"
 
-    # Reserved M7 tracks
+    # Collect the blockages and supply shapes on M7
     # The SoC reserves every third M7 track over the whole outline. Each must be blocked from die
     # edge to die edge, and no supply shape of the engine may touch it.
     set layer [$tech findLayer M7]

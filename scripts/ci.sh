@@ -1,8 +1,5 @@
 #!/bin/bash
 # Landing checks
-# The steps run in three lanes side by side: the function checks of each level, and the flow with
-# its checks. Each step prints its own progress into its lane's log, which is shown when the lane
-# ends; the last line counts the steps.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${CI_THREADS:-4}
@@ -45,7 +42,7 @@ signoff_early() {
   tail -1 "$out.log" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
-# Lanes
+# Lanes, one for the function checks of each level and one for the flow
 tile_function() {
   step model python3 -m pytest -q tests/test_model.py
   step reset_xcheck scripts/reset_xcheck.sh 8
@@ -57,8 +54,8 @@ engine_function() {
   step signoff_engine_function signoff_only signoff/slic_engine.toml lock,design,bench,coverage,mutants build/ci/signoff_engine
 }
 
-# Tile flow through global placement, its checks and early sign-off, then the engine's synthesis
-# and early sign-off on the placed tile's views
+# Run the tile flow through global placement with its checks and early sign-off, then the
+# engine's synthesis and early sign-off on the placed tile's views
 flow() {
   step tile_flow make ci-flow NUM_CORES="$threads"
   step tile_floorplan make check-floorplan-tile
@@ -71,7 +68,7 @@ flow() {
     -D tile_views=base/views_3_place
 }
 
-# Run the lanes
+# Run the lanes side by side and print each lane's log once all have ended
 lanes=(tile_function engine_function flow)
 pids=()
 for lane in "${lanes[@]}"; do

@@ -1,10 +1,5 @@
 #!/bin/bash
 # Flat timing
-# Usage: scripts/flat_timing.sh [--bad] [--jobs N] [ENGINE_NETLIST ENGINE_SPEF TILE_NETLIST TILE_SPEF]
-#        scripts/flat_timing.sh [--bad] [--jobs N] --estimate ENGINE_DATABASE TILE_DATABASE
-# The files default to both levels' 6_final.v and 6_final.spef. --estimate writes netlists and
-# placement parasitics from the databases first, and its figures are estimates. --bad widens the
-# clock uncertainty past what the design can meet, so the check must fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -14,7 +9,10 @@ fail() {
 }
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME does not name the flow directory"
 
-# Read the options
+# Read the options (--bad, --estimate, --jobs N)
+# The files that follow are the engine's netlist and SPEF, then the tile's, both levels' 6_final.v
+# and 6_final.spef by default. With --estimate they are the engine's and the tile's database.
+# --bad widens the clock uncertainty past what the design can meet, and the check must fail.
 bad=0
 estimate=0
 jobs=2
@@ -50,7 +48,7 @@ for library in $slow_libraries $fast_libraries; do
   [ -f "$library" ] || fail "missing library $library"
 done
 
-# Write the estimated netlists and parasitics
+# Write the estimated netlists and placement parasitics, whose figures are estimates
 if [ "$estimate" -eq 1 ]; then
   [ $# -eq 2 ] || fail "--estimate takes the engine's and the tile's database"
   export TIMING_STEP=estimate TIMING_LIBS=$slow_libraries

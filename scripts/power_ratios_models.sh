@@ -13,10 +13,10 @@ done
 test -f "$seq" || { echo "power_ratios_models: missing $seq"; exit 1; }
 
 # Write one file per threshold flavour
-# The kit ships Verilog for RVT only, so the LVT and SLVT cells are the same models renamed.
-# The trailing UDP tables are cut: no combinational cell uses them, and Verilator rejects
+# The kit ships Verilog for RVT only, and the LVT and SLVT cells are the same models renamed.
+# The trailing UDP tables are cut because no combinational cell uses them. Verilator rejects
 # sequential UDPs, which is why the flops, latches and clock gates come from own models.
-# Only the cell pins are traced: the internal nets of the kit models would double the dump's cost.
+# Only the cell pins are traced, because the kit models' internal nets would double the dump's cost.
 for flavour in R L SL; do
   file=$out/asap7_cells_$flavour.v
   : > "$file"

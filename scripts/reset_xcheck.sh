@@ -1,12 +1,8 @@
 #!/bin/bash
 # Four-state reset check (Icarus)
-# Usage: scripts/reset_xcheck.sh [RESET_CYCLES]
-# Passes when no control output of the engine or of any tile is unknown in
-# the 400 cycles after a reset of RESET_CYCLES (default 8) from an all-X start,
-# and when every register with a synchronous reset takes its reset value, both
-# in that reset and in a one-cycle reset given after a frame once the engine
-# is idle.
 set -uo pipefail
+
+# Take the first reset's length in cycles from the command line, 8 by default
 cycles=${1:-8}
 work=build/xcheck
 mkdir -p "$work"
@@ -46,6 +42,10 @@ if [ $? -ne 0 ]; then
 fi
 
 # Run it and judge the last line
+# The bench passes when no control output of the engine or of any tile is unknown in the 400
+# cycles after the first reset from an all-X start, and when every register with a synchronous
+# reset takes its reset value in that reset and in a one-cycle reset after a frame, once the
+# engine is idle.
 vvp -n "$work/sim" +reset_cycles="$cycles" | grep -v "^warning: ce_in" | tee "$work/run.log"
 if grep -q "^reset_xcheck: PASS" "$work/run.log"; then
   exit 0

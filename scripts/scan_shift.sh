@@ -1,6 +1,5 @@
 #!/bin/bash
 # Scan shift simulation
-# Usage: scripts/scan_shift.sh [--tile] [--bad si|scan-en|clock] [--simulator verilator|icarus] [NETLIST ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
@@ -13,4 +12,5 @@ for tool in python3 verilator iverilog vvp; do
   fi
 done
 
+# Trace and shift the chains (options in scripts/scan_shift.py --help)
 python3 scripts/scan_shift.py "$@"

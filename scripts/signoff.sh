@@ -1,8 +1,5 @@
 #!/bin/bash
 # Full build and sign-off
-# Every level is built to GDS from this checkout, then signed off with the
-# machine's signoff command, then held to the project's own scripts. A step
-# that fails is reported and the rest still run.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${NUM_CORES:-8}
@@ -11,6 +8,7 @@ failed=0
 failures=()
 mkdir -p build/logs
 
+# Run one step into its own log, and go on with the next when it fails
 step() {
   local name=$1
   shift
@@ -26,7 +24,7 @@ step() {
   tail -3 "build/logs/signoff_$name.log" | sed 's/^/    /'
 }
 
-# Build every level
+# Build every level to GDS from this checkout
 step tile_flow make route-tile NUM_CORES="$threads"
 step tile_views make tile-views NUM_CORES="$threads"
 step engine_flow make route-engine NUM_CORES="$threads"

@@ -9,7 +9,7 @@ from pathlib import Path
 
 PROJECT = Path(__file__).resolve().parent.parent
 
-# Pins that drive a net; the rest are loads
+# Output pins of the kit cells and SRAMs, all other pins being loads
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN", "rd_out"}
 SKIPPED = re.compile(r"^(BUF|HB\dx|TIE)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
@@ -124,7 +124,7 @@ def main():
     tile_outputs = read_tile_outputs()
     children = read_hierarchy()
 
-    # Drivers and loads of every net bit
+    # Find the driver and the loads of every net bit
     driver = {}
     loads = collections.defaultdict(list)
     for bit, direction in netlist.ports.items():
@@ -142,7 +142,7 @@ def main():
                 else:
                     loads[bit].append((role, name, pin))
 
-    # Census by kind
+    # Count the cells by kind
     kinds = collections.Counter(classify(kind) for kind, _ in netlist.cells.values())
     counted = sum(count for role, count in kinds.items() if role not in ("buffer/tie", "macro", "tile"))
     print("## Cells by kind\n")
@@ -158,8 +158,8 @@ def main():
             print(f"{kind:12s} {count:7d}")
     print()
 
-    # Attribute each unnamed cell to the first register, macro, tile or port that it reaches
-    # backwards from the endpoints, so that each module gets the cone that feeds it.
+    # Give each logic cell to the first register, macro, tile or port that it feeds
+    # The search runs backwards from those endpoints, and each module gets the cone that feeds it.
     owner = {}
     queue = collections.deque()
     for name, (kind, pins) in netlist.cells.items():
@@ -208,7 +208,7 @@ def main():
               f"{counter['inverter']:8d} {counter['logic']:7d} {counter['clock gate']:5d}")
     print()
 
-    # What each inverter stands between
+    # Sort the inverters by what drives them and what they drive
     def source_role(bit):
         role, name, pin = driver.get(bit, ("undriven", bit, None))
         if role == "buffer/tie":
@@ -218,7 +218,7 @@ def main():
             return source_role(netlist.cells[name][1]["A"][0])
         return role
 
-    def load_roles(bit, seen=None):
+    def load_roles(bit):
         roles = set()
         for role, name, pin in loads.get(bit, []):
             if role == "buffer/tie":
@@ -248,7 +248,8 @@ def main():
             print(f"    {name}: {source} -> {', '.join(targets)}")
     print()
 
-    # Flops whose output reaches no logic: their inverter cannot be absorbed on that side
+    # Count the registers by what QN drives
+    # A flop whose output reaches no logic cannot absorb an inverter on that side.
     register_out = collections.Counter()
     for name, (kind, pins) in netlist.cells.items():
         if classify(kind) != "register":

@@ -139,7 +139,8 @@ session() {
   echo "views: $stem finished $(date +%H:%M:%S) with status $status"
 }
 
-# The abstract needs no timing libraries; its entry names a corner only to fill the pattern.
+# List the sessions
+# The abstract needs no timing libraries. Its entry names a corner only to fill the pattern.
 sessions=("abstract slow flow/scripts/handoff_abstract.py VIEW_PIN_EDGE=$pin_edge VIEW_POWER_LAYERS=$power_layers")
 for corner in $corners; do
   spef_setting=VIEW_SPEF=$PWD/$out/$design.$corner.spef

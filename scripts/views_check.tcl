@@ -69,7 +69,7 @@ foreach name {setup_wns hold_wns} {
     }
 }
 
-# Every port's own setup and hold slack, so that a budget off the worst path counts too
+# Compare each port's setup and hold slack, so that a budget off the worst path counts too
 set compared 0
 set largest 0.0
 set largest_port ""
