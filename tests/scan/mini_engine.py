@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 # Small engine netlist for the scan shift test
-# Usage: mini_engine.py TILES OUTPUT
 
 import sys
 
+# Take the tile count and the output file from the command line
 tiles = int(sys.argv[1])
 lines = [
     "module slic_engine (clk, rst_n, scan_en, scan_in, scan_out, data_in, data_out);",

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
 # Reset value checks for the four-state reset check
-#
-# Usage: reset_registers.py NETLIST.json TOP OUTPUT.vh RESET_NET...
-# RESET_NET names a register of the reset pipeline, active low, and may hold
-# shell wildcards (u_tile_?.rst_sync). Every flop whose synchronous reset is
-# forced by one of them is checked against its reset value after each clock
-# edge at which that reset net is low.
 
 import fnmatch
 import json
@@ -115,6 +109,8 @@ def main():
     drivers = bit_drivers(module)
 
     # Find the reset nets
+    # Each pattern names an active-low register of the reset pipeline and may hold shell wildcards
+    # (u_tile_?.rst_sync).
     sources = OrderedDict()
     for name in sorted(shapes):
         if shapes[name][0] == 1 and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
@@ -123,7 +119,7 @@ def main():
     if not sources:
         raise SystemExit("reset_registers: no reset net matches " + " ".join(patterns))
 
-    # Take every flop bit whose reset one of them forces, with its reset value
+    # Take every flop bit whose synchronous reset one of them forces, with its reset value
     registers = OrderedDict()
     skipped = 0
     for cell in module["cells"].values():
@@ -151,6 +147,7 @@ def main():
             registers.setdefault((source, name), {})[index] = value[position]
 
     # Write one check for each register, grouped by reset net
+    # A register is compared with its reset value after each clock edge at which its reset net is low.
     groups = list(sources)
     lines = [
         "// Reset value checks, from Yosys",

@@ -16,7 +16,7 @@ module reset_xcheck_tb;
   integer checked_registers;
   integer missed_registers;
 
-  // Hold the data inputs at zero, the handshakes at their idle values until the activity starts
+  // Hold the data inputs at zero and the handshakes idle until the activity starts
   wire [255:0] zero256 = 256'd0;
   reg         s_cmd_tvalid = 1'b0;
   reg  [63:0] s_cmd_tdata = 64'd0;
@@ -133,7 +133,7 @@ module reset_xcheck_tb;
     end
   endtask
 
-  // AXI slave: zero data in issue order, a response for every write burst
+  // Answer as the AXI slave, with zero data in issue order and a response for every write burst
   reg [3:0] read_lengths [0:31];
   reg [4:0] read_head;
   reg [4:0] read_tail;
