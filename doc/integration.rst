@@ -6,8 +6,9 @@ contains eight copies of the hardened tile ``slic_tile`` (128.52 x 62.64 um)
 in two rows, with the spine between them, and 14 SRAM macros in the spine.
 You place it as one block. The tiles are not seen at the SoC level, but
 their views are delivered so that you can time the engine flat if you want
-to. The ports, packets and DRAM formats are in the Admiral-SLIC interface
-document, and the figures of the last runs are in the README.
+to. The ports, packets and DRAM formats are given in the Admiral-SLIC
+interface document, and the figures of the last runs in the README (sections
+Status and Targets and results).
 
 Ports and budgets
 -----------------
@@ -18,16 +19,15 @@ period that the engine takes inside its outline, counted from the mean clock
 arrival at its port registers, not from the ``clk`` pin. The SoC's paths get
 the rest, less the 27 ps setup uncertainty.
 
-=========================== ====== ============ ========== ===================================
-Ports                       Edge   Layers       Budget     Peer
-=========================== ====== ============ ========== ===================================
-``clk``                     west   M4           (clock)    SoC clock tree, spine center line
-``rst_n``                   west   M6           445 ps     reset synchronizer of the SoC
-``m_axi_*``                 west   M4, M6       355 ps     NoC router next to the engine
-``s_cmd_*``, ``m_sts_*``    east   M4, M6       445 ps     scheduler across the die
-``scan_en``, ``scan_in``,   east   M4, M6       445 ps     test controller (10 ns in shift)
-``scan_out``
-=========================== ====== ============ ========== ===================================
+========================================= ====== ============ ========== ===================================
+Ports                                     Edge   Layers       Budget     Peer
+========================================= ====== ============ ========== ===================================
+``clk``                                   west   M4           (clock)    SoC clock tree, spine center line
+``rst_n``                                 west   M6           445 ps     reset synchronizer of the SoC
+``m_axi_*``                               west   M4, M6       355 ps     NoC router next to the engine
+``s_cmd_*``, ``m_sts_*``                  east   M4, M6       445 ps     scheduler across the die
+``scan_en``, ``scan_in``, ``scan_out``    east   M4, M6       445 ps     test controller (10 ns in shift)
+========================================= ====== ============ ========== ===================================
 
 Pins alternate between M4 and M6 along the spine's height, 2 um inside the
 spine's edges. ``clk`` and ``rst_n`` sit on the spine's center line on the
@@ -40,8 +40,8 @@ There is one clock, ``clk``, at 1.125 GHz (889 ps) in functional mode and
 10 ns in shift mode. The engine's tree is built inside the block from the
 ``clk`` pin. Its insertion delay, from the pin to the mean of the port
 registers, is what your tree must balance against at the flops that talk to
-the engine: you give the engine's ``clk`` pin that much less latency than
-those flops. The Liberty views carry the insertion in their arcs, so a tool
+the engine. Give the engine's ``clk`` pin that much less latency than those
+flops. The Liberty views carry the insertion in their arcs, so a tool
 that times the engine from its views balances to it without further setting.
 The insertion per corner is given in the table below, from the routed
 engine named in the README.
@@ -74,17 +74,18 @@ There are 8 chains, ``scan_in[c]`` to ``scan_out[c]``, each through the four
 chains of tile ``c`` and then a segment of spine flops near that tile. Every
 flop is the kit's scan flop with ``SE`` on ``scan_en`` and only the inverted
 output, so each flop inverts the chain. Hold ``scan_en`` at 1 and shift at
-10 ns or slower; hold it at 0 in functional mode, where no path from
-``scan_in`` is timed for setup. ``scan_out`` is valid only in shift mode, so
-your logic must not sample it in functional mode. Every clock gate's test enable is
-``scan_en``, so all gates are open while shifting.
+10 ns or slower. Hold it at 0 in functional mode, where no path from
+``scan_in`` is timed for setup. ``scan_out`` is valid only in shift mode, and
+your logic must not sample it in functional mode. The test enable of every
+clock gate is ``scan_en``, which opens all gates while shifting.
 
 Power
 -----
 
 The engine has no power pins below M8. Its supplies are M8 and M9 straps of
-1.6 um in pairs: M9 every 20 um (vertical) and M8 every 10 um (horizontal),
-the outermost M8 pairs 4 um inside the north and south edges. Connect the
+1.6 um in pairs, with M9 every 20 um (vertical) and M8 every 10 um
+(horizontal). The outermost M8 pairs lie 4 um inside the north and south
+edges. Connect the
 SoC's M9 or higher grid to the engine's M9 straps over the whole outline. The
 static IR drop budget of 3% is shared as 2.4% from the M9 straps to the tile
 pins and 0.6% inside a tile.
@@ -145,8 +146,8 @@ count into every arc. The tile's three models are the same files as its views
 in ``eco/views_6_final/``.
 
 The power report is ``report_power`` at typical with the ``func`` constraints
-and OpenSTA's default activities. It is not the power of a workload; for that
-use ``make power-check``.
+and OpenSTA's default activities. It is not the power of a workload, which
+you get from ``make power-check``.
 
 Abstracts
 ~~~~~~~~~
@@ -172,15 +173,15 @@ Item                   ``slic_tile``                             ``slic_engine``
 Outline                128.52 x 62.64 um                         532.44 x 266.22 um
 Signal pins            654, all on M5 at the south edge          835 on M4 and M6, 684 at the west edge and 151
                                                                  at the east edge
-Supply pins            VDD and VSS, 12 M6 straps each            VDD and VSS, 27 M9 straps each; M8 only as
+Supply pins            VDD and VSS, 12 M6 straps each            VDD and VSS, 27 M9 straps each. M8 only as
                                                                  stubs of 0.04 x 1.6 um where the straps meet the
                                                                  east and west edges (26 VDD, 28 VSS), and stubs
                                                                  on M1, M2 and M6 likewise
-Obstructions           M1 to M6 and the threshold layers over    M1 to M6, M8 and M9 over the outline; M7 in
-                       the outline                               2,773 strips covering 266.26 of 532.44 um
-Reserved M7 tracks     none                                      2,773, no abstract shape in their corridors;
-                                                                 12,599 M7 shapes of the layout read, none in a
-                                                                 corridor
+Obstructions           M1 to M6 and the threshold layers over    M1 to M6, M8 and M9 over the outline, and M7
+                       the outline                               in 2,773 strips covering 266.26 of 532.44 um
+Reserved M7 tracks     none                                      2,773, with no abstract shape in their
+                                                                 corridors. Of the 12,599 M7 shapes of the layout
+                                                                 read, none lies in a corridor
 ====================== ========================================= ================================================
 
 Note that the engine's M8 straps are not pins over their length, because the
@@ -195,10 +196,10 @@ Hand-off SDC
 
 The sign-off constraints count every port budget from the mean clock
 arrival at the registers, through ``at_mean_arrival`` from the sign-off
-tool's SDC procedures, which your flow does not have. That procedure picks the register
-whose clock arrival lies nearest the mean and times each port against its
-clock pin (``-reference_pin``). The hand-off SDC holds the same constraints
-with that arrival resolved to a number:
+tool's SDC procedures, which your flow does not have. That procedure picks
+the register whose clock arrival lies nearest the mean and times each port
+against its clock pin (``-reference_pin``). The hand-off SDC holds the same
+constraints with that arrival resolved to a number:
 
 * An input delay is the budget plus the reference register's clock arrival,
   and an output delay is the budget less that arrival.
@@ -243,7 +244,7 @@ each port's own setup and hold slack, and fails when any of them differs by
 more than 1 ps. The port slacks are compared as well because a budget off the
 worst path leaves the worst slacks unchanged. ``make views-check-bad`` moves
 the setup budget of one tile input (``ctl_labels``) by 20 ps in the slow
-``func`` file: the worst slacks stay at 7.058 ps and 29.035 ps, and the check
+``func`` file. The worst slacks stay at 7.058 ps and 29.035 ps, and the check
 fails on that port's slack, 199.292 ps against 179.292 ps.
 
 The check printed these worst slacks (ps), original against hand-off. The

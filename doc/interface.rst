@@ -1,12 +1,15 @@
 Admiral-SLIC interface
 ======================
 
-This document gives everything that is seen at the ports of ``slic_engine``
-and ``slic_tile``: signals, transfer rules, packet and record formats, DRAM
-layouts and the outcome wherever two requests can meet on one address or
-resource. The arithmetic that produces labels, distances and centers is in
-the specification (the Admiral-SLIC specification, sections Arithmetic and Update). You can
-verify the engine from these two documents alone.
+The engine ``slic_engine`` takes commands on an AXI4-Stream port, reads
+frames and centers from DRAM and writes labels, distances and centers back
+through one AXI4 master, and returns status records on a second stream.
+Its pixel work is done by eight copies of the tile ``slic_tile``. Everything
+that you can see at the ports of both levels is defined here, including the
+outcome wherever two requests meet on one address or resource. The
+arithmetic that produces labels, distances and centers is given in the
+Admiral-SLIC specification (section Arithmetic, with its subsection Update).
+You can verify the engine from these two documents alone.
 
 All signals are synchronous to the rising edge of ``clk``. Every functional
 input is registered at the boundary, and every functional output comes
@@ -26,8 +29,8 @@ Port            Dir   Width Description
                             AXI link and of both streams
 ``scan_en``     in    1     Scan shift enable. Held at 0 in functional operation
 ``scan_in``     in    8     Scan chain inputs, one per chain
-``scan_out``    out   8     Scan chain outputs. Valid only while ``scan_en`` is 1; in
-                            functional operation they must not be sampled
+``scan_out``    out   8     Scan chain outputs, valid only while ``scan_en`` is 1. They
+                            must not be sampled in functional operation
 =============== ===== ===== ==========================================================
 
 AXI4 master (``m_axi_``)
@@ -72,11 +75,11 @@ Port               Dir   Width Description
 ``m_axi_bid``      in    4     Ignored
 ================== ===== ===== ==============================================
 
-The engine never issues a read whose data it could not accept without first
-receiving other read data, so a slave that holds ``m_axi_rvalid`` with a beat
-that the engine is not yet taking cannot hang the engine (see Read ordering).
-The engine may send W beats of a burst before or after its AW transfer, and
-always sends the W beats of bursts in AW order.
+The engine issues a read only when it can accept the data without first
+receiving other read data. Your slave can therefore hold ``m_axi_rvalid``
+with a beat that the engine is not yet taking, and the engine will not hang
+(see Read ordering). The engine may send the W beats of a burst before or
+after its AW transfer, and sends the W beats of bursts in AW order.
 
 Command stream (``s_cmd_``) and status stream (``m_sts_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -110,7 +113,7 @@ a stream. The engine runs queued frames one after another, in START order.
 The next frame's first pass can begin while the last center rows of the
 previous frame are still being divided and written.
 
-Configuration is captured at START: the frame keeps the stream's settings
+Configuration is captured at START. The frame keeps the stream's settings
 from the moment its START packet is accepted until its completion record is
 sent. A CONFIG packet that arrives later, even while that frame runs, changes
 only frames started after it.
@@ -139,7 +142,8 @@ Word   Bits     Field
 ====== ======== ========================================================
 0      39:0     Pixel base address. Bits 8:0 are taken as 0
 1      39:0     Label base address. Bits 8:0 are taken as 0
-2      39:0     Prior center base address, read in pass 0. Bits 9:0 taken as 0
+2      39:0     Prior center base address, read in pass 0. Bits 9:0 are
+                taken as 0
 3      39:0     Center base address, written in every pass and read in
                 passes 1 to ``P-1``. Bits 9:0 are taken as 0
 4      6:0      Grid rows ``R``, 1 to 75
@@ -149,22 +153,22 @@ Word   Bits     Field
 
 Bits of a payload word not listed are ignored.
 
-START payload (1 word): bits 15:0 are the frame tag, returned in the
-completion record.
+The START payload is one word. Its bits 15:0 are the frame tag, which is
+returned in the completion record.
 
 Malformed packets
 ~~~~~~~~~~~~~~~~~
 
 The engine checks every header and the length of every packet. It sends one
 BAD_PACKET record, applies nothing, and discards words up to and including
-the next word with ``s_cmd_tlast`` = 1 when:
+the next word with ``s_cmd_tlast`` = 1 in these cases:
 
-* the opcode is not CONFIG or START, the stream is above 5, or the length
-  field is not the opcode's length;
+* The opcode is not CONFIG or START, the stream is above 5, or the length
+  field is not the opcode's length.
 * ``s_cmd_tlast`` is 1 before the last payload word (the packet is short), or
-  0 on the last payload word (the packet is long);
-* a CONFIG sets ``R`` outside 1 to 75 or ``P`` to 0;
-* a START names a stream that has had no valid CONFIG since reset.
+  0 on the last payload word (the packet is long).
+* A CONFIG sets ``R`` outside 1 to 75 or ``P`` to 0.
+* A START names a stream that has had no valid CONFIG since reset.
 
 A header with ``s_cmd_tlast`` = 1 and a length that is not 0 is a short
 packet. After a malformed packet the next word is read as a header.
@@ -172,10 +176,15 @@ packet. After a malformed packet the next word is read as a header.
 Back-pressure
 ~~~~~~~~~~~~~
 
-``s_cmd_tready`` is low while the logic behind the port is in reset, during
-the accumulator clear sweep after reset, while a START would find the frame
-queue full (one running and one waiting frame), and while a BAD_PACKET record
-finds the status queue full. A CONFIG word is never held for a running frame.
+``s_cmd_tready`` is low in these cases:
+
+* while the logic behind the port is in reset
+* during the accumulator clear sweep after reset
+* while a START would find the frame queue full (one running and one waiting
+  frame)
+* while a BAD_PACKET record finds the status queue full
+
+A CONFIG word is not held for a running frame.
 
 Status records
 --------------
@@ -209,9 +218,9 @@ Bits     Field
 ======== ===========================================================
 
 FRAME_DONE is sent only after the write response of every label, distance
-and center burst of the frame has returned, so a consumer that reads DRAM on
-receiving it sees the frame's final data. Records leave in the order in which
-they were made.
+and center burst of the frame has returned. When you read DRAM on receiving
+it, you see the frame's final data. Records leave in the order in which they
+were made.
 
 DRAM formats
 ------------
@@ -227,15 +236,21 @@ reads the whole frame once in every pass.
 Labels and distances
 ~~~~~~~~~~~~~~~~~~~~
 
-One 24-bit record a pixel, in the pixel layout, from the label base:
-bits 13:0 are the label and bits 23:14 the saturated distance. The record of
-pixel ``(x, y)`` starts at byte ``3 * (1920 * y + x)``, low byte first. Every
-byte of the region is written in the last pass, exactly once.
+Each pixel has one 24-bit record, stored in the pixel layout from the label
+base. The record of pixel ``(x, y)`` starts at byte ``3 * (1920 * y + x)``,
+low byte first. Every byte of the region is written once, in the last pass.
+
+======== ===================================================================
+Bits     Field
+======== ===================================================================
+13:0     Label
+23:14    Saturated distance
+======== ===================================================================
 
 Centers
 ~~~~~~~
 
-One 64-bit record a center, low byte first. Grid row ``gy`` starts at
+Each center has one 64-bit record, stored low byte first. Grid row ``gy`` starts at
 ``base + 1024 * gy``, and center ``(gy, gx)`` is at ``base + 1024 * gy + 8 * gx``.
 Bytes 960 to 1023 of each row are neither read nor written.
 
@@ -251,7 +266,7 @@ Bits     Field
 63:58    0
 ======== ===================================================================
 
-Pass 0 reads prior centers from the prior center base; bits 63:46 of a prior
+Pass 0 reads prior centers from the prior center base. Bits 63:46 of a prior
 record are ignored. A prior x above 1919 or y above ``16 R - 1`` is used as
 it is. Every pass writes its new centers to the center base, one row at a
 time, and pass ``p + 1`` reads row ``gy`` there only after every write
@@ -260,31 +275,37 @@ response of pass ``p`` for that row has returned.
 Ordering and collisions
 -----------------------
 
-=========================================== ================================================
-Case                                        Outcome
-=========================================== ================================================
-Two flushes of one accumulator entry, from  Both are added. The order of the additions is
-the two tiles of a seam or from one tile,   free, and the sum is exact, so the result does
-in any cycles                               not depend on it.
-A CONFIG for stream s while a frame of s    The running frame keeps the settings captured
-runs or waits                               at its START; the new ones apply to the next
-                                            START of s.
-START while a frame runs                    Queued; it begins when the running frame's last
-                                            pass has finished its scan. With a frame already
-                                            waiting, ``s_cmd_tready`` stays low.
-Center row read in pass p+1 while pass p's  The read is not issued until every write
-write of that row is in flight              response for that row has returned.
-Pixel and center reads on the one R channel Read data returns in issue order. A read is
-                                            issued only when its data can be taken once the
-                                            data ahead of it is taken (see Read ordering).
-Status stream held off                      Records wait in the status queue. New frames
-                                            wait for a free place; nothing is dropped.
-AXI error response (RRESP or BRESP not      The beat's data is used as it is, the frame
-OKAY)                                       continues, and its FRAME_DONE has bit 49 (read)
-                                            or bit 50 (write) set.
-Label region overlapping a center or pixel  Not supported; the regions must be disjoint.
-region
-=========================================== ================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Two flushes of one accumulator entry, from the two tiles of a seam or
+       from one tile, in any cycles
+     - Both are added. The order of the additions is free, and the sum is
+       exact, so the result does not depend on it.
+   * - A CONFIG for stream s while a frame of s runs or waits
+     - The running frame keeps the settings captured at its START. The new
+       ones apply to the next START of s.
+   * - START while a frame runs
+     - Queued. It begins when the running frame's last pass has finished its
+       scan. With a frame already waiting, ``s_cmd_tready`` stays low.
+   * - Center row read in pass p+1 while pass p's write of that row is in
+       flight
+     - The read is not issued until every write response for that row has
+       returned.
+   * - Pixel and center reads on the one R channel
+     - Read data returns in issue order. A read is issued only when its data
+       can be taken once the data ahead of it is taken (see Read ordering).
+   * - Status stream held off
+     - Records wait in the status queue. New frames wait for a free place,
+       and nothing is dropped.
+   * - AXI error response (RRESP or BRESP not OKAY)
+     - The beat's data is used as it is, the frame continues, and its
+       FRAME_DONE has bit 49 (read) or bit 50 (write) set.
+   * - Label region overlapping a center or pixel region
+     - Not supported. The regions must be disjoint.
 
 Read ordering
 ~~~~~~~~~~~~~
@@ -311,7 +332,7 @@ register, also while the engine is idle with its clock gates closed.
 A reset ends every frame, queued START, stream configuration, status record
 and AXI transaction. Because ``rst_n`` is also ARESETn of the link and of both
 streams, the peers drop their side of any transfer in flight. After reset
-the accumulators are cleared by a sweep of 256 cycles; ``s_cmd_tready`` rises
+the accumulators are cleared by a sweep of 256 cycles. ``s_cmd_tready`` rises
 at most 300 cycles after ``rst_n`` is sampled high, and no AXI transfer
 starts before a START has been accepted.
 
@@ -320,8 +341,8 @@ Tile ports
 
 The tile (``slic_tile``) is instantiated eight times as ``u_tile_0`` to
 ``u_tile_7``. Tile ``t`` owns pixel columns ``240 t`` to ``240 t + 239``. All
-its pins are on the spine-facing edge. Flow control across the edge is by
-credits: a sender may transfer only while it holds a credit, and the receiver
+its pins are on the spine-facing edge. Flow control across the edge uses
+credits. A sender may transfer only while it holds a credit, and the receiver
 returns one credit, as a one-cycle pulse, for every entry that it frees.
 
 ================== ===== ===== ===========================================================
@@ -374,7 +395,8 @@ Window slots
 
 The tile holds nine active centers and one prefetched column of three. A slot
 number has the row place in bits 3:2 (``gy mod 3``) and the column place in
-bits 1:0: ``c mod 3`` for an active center, or 3 for the prefetched column.
+bits 1:0, which is ``c mod 3`` for an active center or 3 for the prefetched
+column.
 The tile asks for a center only when its slot is empty, asks for each
 center once, and asks only for centers inside the frame
 (``0 <= gy < R`` and ``0 <= gx < 120``). The spine answers every request
@@ -388,7 +410,7 @@ Bits       Field
 ========== =====================================================================
 6:0        Grid row ``gy``
 11:7       Local column ``c``
-12         Last: this is the tile's last flush of row ``gy`` in the pass
+12         Last, set on the tile's last flush of row ``gy`` in the pass
 13         Pass parity
 28:14      Sum of L
 43:29      Sum of a
@@ -408,5 +430,5 @@ Result record
 
 Bits 13:0 of a record are the label and bits 23:14 the saturated distance,
 as in DRAM. Result words are sent only in a pass whose ``ctl_labels`` was 1,
-and always in the order of the rows; the tile gives no result word back
-pressure, so the spine must accept one whenever ``res_valid`` is 1.
+and always in the order of the rows. Result words have no back-pressure, and
+the spine must accept one whenever ``res_valid`` is 1.
