@@ -1,13 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and who worked from the requirements and the plan alone. A second reading of
-the plan and the requirements found four more cases (S1 to S4), and the first
-placement of the engine showed one floorplan fault (F1), which changed the
-outlines. Each finding below was
-shown with a failing case. The table gives the fix and the test or run that
-covers it. Bench runs are named by their ``+test=`` argument.
+Before design work the plan was given an independent review, made from the
+requirements and the plan alone. A second reading of the plan and the
+requirements found four more cases (S1 to S4), and the first placement of
+the engine showed one floorplan fault (F1), which changed the outlines. Each
+finding below was shown with a failing case. The table gives the fix and the
+test or run that checks it, so that you can rerun the tests of a finding
+whose fix you change. Bench runs are named by their ``+test=`` argument.
 
 Findings
 --------
@@ -20,7 +20,7 @@ Findings
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test
    * - R1
      - A 1920 x 1088 frame (68 grid rows) with ring slots fixed at
        ``(75 p + gy) mod 8``: row 67 of pass ``p`` and row 0 of pass
@@ -31,9 +31,9 @@ Findings
      - The ring slot is ``(base + gy) mod 8`` and ``base`` advances by the
        frame's own ``R`` at the end of every pass. The center store is
        indexed the same way, modulo 4.
-     - ``height5`` (R = 5 then R = 3, passes back to back), ``smallest``;
-       the accumulator assertion that an entry is zero at its first flush in
-       a pass
+     - ``height5`` (R = 5 then R = 3, passes back to back), ``smallest``,
+       and the accumulator assertion that an entry is zero at its first flush
+       in a pass
    * - R2
      - At the turn from band 1 to band 2 the window's row-0 sums (up to 96
        pixels a tile) were not flushed, and row 0 was divided before tile 0's
@@ -43,7 +43,7 @@ Findings
        flush of a row, and a row is complete only when all eight marks are in
        and no flush of the row is outstanding. The same rule holds at the
        pass end.
-     - ``bandturn``, ``smallest``, ``seams``; the assertion that no flush
+     - ``bandturn``, ``smallest``, ``seams``, and the assertion that no flush
        reaches a complete row
    * - R3
      - With every reset synchronous, the tile's root gate is closed while
@@ -52,7 +52,7 @@ Findings
      - serious
      - Every clock gate's enable includes the local reset, and the reset and
        ``ctl_`` edge registers sit before the tile's root gate.
-     - four-state reset simulation (``make reset-check``); gate-level
+     - four-state reset simulation (``make reset-check``), and gate-level
        simulation from random and all-ones starts (sign-off)
    * - R4
      - A reset with read beats outstanding and a write burst cut after beat 5:
@@ -71,30 +71,31 @@ Findings
      - ``scan_en`` and ``clk`` are never registered at a boundary. A buffer
        tree carries ``scan_en`` to every scan flop and clock gate.
      - scan shift simulation through every chain of the final netlist with
-       capture cycles between shifts (``make scan-check``); run on the tile's
-       final netlist, the engine's waits for its layout
+       capture cycles between shifts (``make scan-check``), run on the tile's
+       final netlist. The engine's netlist waits for its layout.
    * - R6
      - Below 9 distance units the engine peaks at 4.5 Gpixel/s against the
        goal of 8.29.
      - moderate
      - The goal stays. Only 9 units meet it, so a lower setting is a listed
        miss.
-     - ``workload`` throughput figure; the cell counts at 9 and 5 units in
-       runs/
+     - ``workload`` throughput figure, and the cell counts at 9 and 5 units
+       (run record *Tile cell count at nine and five distance units*)
    * - R7
      - The cell ceilings are twice the estimates, so a tile of 78,000 cells
        would pass the size check.
      - moderate
      - No change to the limits. The outline is derived from the synthesized
        area, so an oversized tile shows as utilization.
-     - cell counts at the first synthesis and in every row of runs/runs.csv
+     - cell counts at the first synthesis and in every row of the run table
+       (``runs/runs.csv``)
    * - N1
      - Wide M7 straps between the reserved tracks break wide-wire spacing.
      - note
      - M7 carries only minimum-width via stacks between M8 and M6, on
        unreserved tracks.
-     - the engine's IR run; the floorplan check that every reserved M7 track
-       is free
+     - the engine's IR run, and the floorplan check that every reserved M7
+       track is free
    * - S1
      - A 32-row frame: the feeder fills both buffer halves and issues row 2's
        reads, whose held first beat blocks the center reads that the tiles
@@ -109,9 +110,9 @@ Findings
        tiles, so a row can be declared complete while tile 0 still holds a
        flush of it.
      - serious
-     - The same last-flush marks as R2: completion needs the marked flush of
+     - The same last-flush marks as R2. Completion needs the marked flush of
        every tile.
-     - ``bandturn``, ``seams``; the assertion that no flush reaches a
+     - ``bandturn``, ``seams``, and the assertion that no flush reaches a
        complete row
    * - S3
      - A CONFIG that changes ``R`` during the last band of pass 4 moves the
@@ -137,17 +138,18 @@ Findings
      - The spine is 140.94 um high. The tiles are 128.52 x 62.64 um, wider
        and lower than planned at the same 58% utilization, so the engine
        stays 2:1 at 532.44 x 266.22 um.
-     - runs/engine_spine140.rst, runs/engine_trial_1.rst; the engine's
-       global route in every full run
+     - the run records *Engine placement with a 140 um spine* and *Engine
+       trial placement with scan, 532 um outline*, and the engine's global
+       route in every full run
 
 Review of the revised plan
 --------------------------
 
 After the first full pass the plan was revised (five distance units, the
-corrected sizes, the IR share and one level of engine gating), and a
-reviewer read the revision against the requirements. Its cases are V1 to
-V6. The status column gives the result of the covering test on the design
-as it stands, with the run that produced it.
+corrected sizes, the IR share and one level of engine gating), and the
+revision was reviewed against the requirements. Its cases are V1 to V6. The
+last column also gives the result of the test on the design as it stands,
+with the run that produced it.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +159,7 @@ as it stands, with the run that produced it.
      - Failing case
      - Severity
      - Disposition
-     - Covered by, status
+     - Test and status
    * - V1
      - With five units, three streams at their full frame rate keep the
        engine at 92% of its peak. A half-load window of three streams is
@@ -166,9 +168,9 @@ as it stands, with the run that produced it.
      - The half-load window is defined by its load: three streams in
        alternate bursts, with the tiles busy half the time. The units stay
        at five.
-     - ``make power-check`` and the workload's window rates: full load
-       4.491 Gpixel/s (99.8% of peak), half load 2.250 Gpixel/s (50.0%),
-       from the sign-off bench run of 838727c
+     - ``make power-check`` and the workload's window rates, with full load
+       at 4.491 Gpixel/s (99.8% of peak) and half load at 2.250 Gpixel/s
+       (50.0%) in the sign-off bench run of 838727c
    * - V2
      - The engine's routed drop of 3.31% and the tile's 0.37% add to 3.68%,
        over the 3% of the requirements under any split.
@@ -201,8 +203,8 @@ as it stands, with the run that produced it.
      - The estimate is corrected to the synthesized count (about 44,000,
        with nothing cut or added) and the ceiling is twice that. The
        specification gives the cells by module.
-     - ``signoff run --only size``: 46,534 synthesized cells counted,
-       passes (RTL of ca11ccd)
+     - ``signoff run --only size``, which passes with 46,534 synthesized
+       cells counted (RTL of ca11ccd)
    * - V6
      - A folded enable whose reset term is registered from the registers'
        own reset opens a cycle late, so a one-cycle reset while idle misses
@@ -217,9 +219,8 @@ Review of the clock plan
 ------------------------
 
 The plan's clocking section (one gate level, the tile's insertion, the
-spine's balance to the tile pins and the scan lockup latches) was read by a
-reviewer who had only the requirements and the changed plan. Its cases are
-C1 to C9.
+spine's balance to the tile pins and the scan lockup latches) was reviewed
+from the requirements and the changed plan alone. Its cases are C1 to C9.
 
 .. list-table::
    :header-rows: 1
@@ -229,14 +230,14 @@ C1 to C9.
      - Failing case
      - Severity
      - Disposition
-     - Covered by
+     - Test
    * - C1
      - If the tile's root condition covered only pixels, requests, flushes
        and results held, a flush credit returning after the flush queue
        empties at a pass end would meet a closed gate and be lost, and the
        next pass would start short of credits.
      - serious
-     - Not a fault of the design: the root condition also holds every
+     - Not a fault of the design. The root condition also holds every
        arrival at the tile's edge registers (pixel words, center answers,
        credits, result requests) and the reset. The plan's wording named
        only the held items and is corrected.
@@ -248,7 +249,7 @@ C1 to C9.
        from the tile's own reset, an idle tile would keep its state (for
        example a toggled pass parity) through a reset.
      - serious
-     - Not a fault of the design: the root condition contains the tile's
+     - Not a fault of the design. The root condition contains the tile's
        reset, and every tile gate's enable takes its reset term straight
        from the register that resets the registers behind it. The plan now
        says so.
@@ -296,13 +297,13 @@ C1 to C9.
        writers, could be a gate output, putting the SRAM behind its
        writers' enable or behind two gates.
      - moderate
-     - Not a fault of the flow: the search follows buffers only and never
-       crosses a gate. The SRAMs of the run-gated units sit behind their
+     - Not a fault of the flow. The search follows buffers only and does
+       not cross a gate. The SRAMs of the run-gated units sit behind their
        unit's own leaf gate, one gate from the clock port.
      - the gate-level simulation of the sign-off on the routed netlist
    * - C8
-     - Several numbers were loose: the fast-to-slow ratio is 0.66 to 0.69,
-       not 0.65; the spread target said 45 ps for 44.45 ps; the run
+     - Several numbers were loose. The fast-to-slow ratio is 0.66 to 0.69,
+       not 0.65, the spread target said 45 ps for 44.45 ps, and the run
        condition's end was not defined.
      - minor
      - Corrected in the plan. The run condition lasts until the completion
