@@ -354,9 +354,9 @@ Port               Dir   Width Description
 ``scan_in``        in    4
 ``scan_out``       out   4
 ``ctl_tile``       in    3     Tile index ``t``, constant
-``ctl_weight``     in    8     ``w`` of the pass; sampled with ``pix_first``
-``ctl_rows``       in    7     ``R`` of the pass; sampled with ``pix_first``
-``ctl_labels``     in    1     1 in a frame's last pass; sampled with ``pix_first``
+``ctl_weight``     in    8     ``w`` of the pass, sampled with ``pix_first``
+``ctl_rows``       in    7     ``R`` of the pass, sampled with ``pix_first``
+``ctl_labels``     in    1     1 in a frame's last pass, sampled with ``pix_first``
 ``pix_valid``      in    1     A pixel word for this tile
 ``pix_first``      in    1     The word is the first of a pass for this tile
 ``pix_data``       in    192   Eight pixels, pixel ``i`` in bits ``24 i + 23 : 24 i``
