@@ -452,7 +452,143 @@ foreach entry $sram_aims {
         $name $net_name $root_name $distance [get_property [get_pins $name/clk] arrival_max_rise] $aim $writers]
 }
 
-# 4. Clock slew
+# 4. Clock wire reach
+# On the global routes of run 7 a few upper nets of the tree came out 60 to 112 ps slower than on
+# the placement estimate (clknet_2_1_0_clk_regs: 70 ps estimated, 182 ps routed over 346 um), and
+# every register below them with it: the registers spread from 731 to 1,079 ps where the estimate
+# had them within 692 to 786 ps. An unbuffered wire's delay grows with the square of its length,
+# so a detour of the router costs most there. Every clock net's sinks are cut into groups no wider
+# than twice the reach, and each group that lies farther than the reach from its driver is fed
+# through a line of buffers at most one reach apart.
+proc clock_reach {limit_um} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            lappend nets $net
+        }
+    }
+    set lines 0
+    set buffers 0
+    foreach net $nets {
+        set driver ""
+        set sinks {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            } elseif {[$term isInputSignal]} {
+                set box [$term getBBox]
+                lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
+            }
+        }
+        if {$driver eq "" || ![llength $sinks]} {
+            continue
+        }
+        set box [$driver getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set far 0
+        foreach sink $sinks {
+            lassign $sink x y
+            set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+        }
+        if {$far <= $limit} {
+            continue
+        }
+
+        # Group the sinks: columns no wider than two reaches, then rows within each column
+        set groups {}
+        set column {}
+        set column_start ""
+        foreach sink [lsort -integer -index 0 $sinks] {
+            if {$column_start ne "" && [lindex $sink 0] - $column_start > 2 * $limit} {
+                lappend groups $column
+                set column {}
+                set column_start ""
+            }
+            if {$column_start eq ""} {
+                set column_start [lindex $sink 0]
+            }
+            lappend column $sink
+        }
+        lappend groups $column
+        set cut {}
+        foreach column $groups {
+            set row {}
+            set row_start ""
+            foreach sink [lsort -integer -index 1 $column] {
+                if {$row_start ne "" && [lindex $sink 1] - $row_start > 2 * $limit} {
+                    lappend cut $row
+                    set row {}
+                    set row_start ""
+                }
+                if {$row_start eq ""} {
+                    set row_start [lindex $sink 1]
+                }
+                lappend row $sink
+            }
+            lappend cut $row
+        }
+
+        # Feed each far group through a line of buffers
+        foreach group $cut {
+            set x 0
+            set y 0
+            foreach sink $group {
+                incr x [lindex $sink 0]
+                incr y [lindex $sink 1]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance <= $limit && [llength $cut] == 1} {
+                continue
+            }
+            set stages [expr {max(1, int(ceil(double($distance) / $limit)))}]
+            set input $net
+            for {set stage 1} {$stage <= $stages} {incr stage} {
+                while {[$block findNet "clk_reach_$buffers"] ne "NULL"} {
+                    incr buffers
+                }
+                set name "clk_reach_$buffers"
+                set buffer [odb::dbInst_create $block $master ${name}_buf]
+                set output [odb::dbNet_create $block $name]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $input
+                [$buffer findITerm Y] connect $output
+                # Along an L from the driver: first in x, then in y
+                set fraction [expr {double($stage) / $stages}]
+                set along [expr {$fraction * $distance}]
+                set run_x [expr {abs($x - $driver_x)}]
+                if {$along <= $run_x} {
+                    set buffer_x [expr {$driver_x + ($x >= $driver_x ? 1 : -1) * $along}]
+                    set buffer_y $driver_y
+                } else {
+                    set buffer_x $x
+                    set buffer_y [expr {$driver_y + ($y >= $driver_y ? 1 : -1) * ($along - $run_x)}]
+                }
+                $buffer setLocation [expr {int($buffer_x)}] [expr {int($buffer_y)}]
+                $buffer setPlacementStatus PLACED
+                set input $output
+                incr buffers
+            }
+            foreach sink $group {
+                set term [lindex $sink 2]
+                $term disconnect
+                $term connect $input
+            }
+            incr lines
+        }
+    }
+    utl::info FLW 68 "Clock reach: $lines groups fed through $buffers buffers at most $limit_um um apart."
+}
+clock_reach 70
+detailed_placement
+estimate_parasitics -placement
+
+# 5. Clock slew
 # On placement estimates the built tree left 59 clock nets over 55 ps of slew at the slow corner
 # (run 6, up to 170 ps on upper nets of the register tree that the builder laid out from the west
 # port). The driver of each net over the limit becomes the largest buffer or clock gate, and the
@@ -500,7 +636,7 @@ proc clock_slew_repair {limit} {
 }
 clock_slew_repair 50
 
-# 5. Balance the clock gates' branches
+# 6. Balance the clock gates' branches
 # The builder balances each gate's own branch but not the gates against each other: on placement
 # estimates the gates' register groups came out with means from 620 to 811 ps, each group within
 # about 10 ps (run 6), and the hold repair and the global-route spread follow from it. Each early
@@ -559,7 +695,7 @@ utl::info FLW 67 [format "Delayed %d early registers by %d stages; registers %.1
 # Keep the tree before repair, for analysis
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
-# 4. Port budgets after the tree, then repair
+# 7. Port budgets after the tree, then repair
 # As flow/scripts/post_cts.tcl, with room for more hold buffers than the default 20% of the
 # instances: the engine's 1,548 SRAM inputs and its tile interfaces need more than a tile.
 # Hold is repaired at the flow's margin. At 30 ps the repair of run 6 found 18,945 endpoints, and
