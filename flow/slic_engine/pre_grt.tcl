@@ -32,10 +32,19 @@ proc ::repair_timing_helper { args } {
   global_route -end_incremental
   estimate_parasitics -global_routing
 
+  # Balance in front of the gates first, then below them, as the tree step does
+  # A gate whose branch takes delay below it is left early against the registers that launch its
+  # enable: after run 7's rebalance below the gates, the sequencer's frame gates missed setup on
+  # their enables by 172 ps. Hold chains wait for the second call.
   set tile [tile_insertion [lindex $::env(SLOW_BLOCK_LIBS) 0]]
-  # REBALANCE_GATES=stop keeps delay out of the gated branches (a probe of the run of 30b58be)
-  set gates [expr {[info exists ::env(REBALANCE_GATES)] ? $::env(REBALANCE_GATES) : "through"}]
-  rebalance_clock 4 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L $gates
+  rename hold_chains hold_chains_later
+  proc ::hold_chains {args} {
+    return {0 0 0}
+  }
+  rebalance_clock 1 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L stop
+  rename hold_chains {}
+  rename hold_chains_later hold_chains
+  rebalance_clock 3 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L through
 
   # Estimate from placement once first: after the edits above, repair_timing otherwise stops with
   # EST-0104 (inconsistent parasitics state).
