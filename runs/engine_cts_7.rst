@@ -62,7 +62,7 @@ probe); their branches are deeper and no delay can make them earlier.
 Global route
 ------------
 
-The first global-route step routed without overflow in 29 min 53 s (30
+The first attempt at the global-route step routed without overflow in 29 min 53 s (30
 extra iterations; M6 38.0%, M4 29.6%) and repaired 773 slew and one
 capacitance violation in 18 min 37 s, and then stopped in the flow's own
 clock steps: the split of wide clock nets named its new nets from 0 and met
@@ -78,3 +78,50 @@ again without routing again.
 A probe ran the global-route step's clock and timing steps on the tree
 step's database with placement estimates in place of routes: 2 nets split,
 76 delay buffers, no hold chains, setup repaired from -20.4 ps to 0.0 ps.
+
+The second attempt ran the clock and timing steps on the global routes::
+
+    [INFO FLW-0098] Before the rebalance: setup -417.0 ps, hold -273.5 ps.
+    [INFO FLW-0090] Registers 730.7 to 1079.3 ps at the slow corner; target 904.5 ps (95%).
+    [INFO FLW-0096] Rebalance round 1: 600 delay buffers, element 41.8 ps; setup -346.7 ps, hold -195.5 ps.
+    [INFO FLW-0092] Hold chains: 2105 endpoints, 6557 buffers; 30 endpoints left for lack of setup slack.
+    [INFO FLW-0097] Rebalance: 617 delay buffers; after hold chains setup -346.9 ps, hold -155.3 ps.
+
+The setup repair worked on 1,429 endpoints and after 1,420 moves (about 25
+minutes) still missed by 171.7 ps, at the enables of the sequencer's frame
+gates (``clone_1_u_io.u_sequencer.g_frame[*].u_gate.u_icg/ENA``). The run
+was stopped there and not routed, because its timing was far from met.
+
+Why the routes spread the registers
+-----------------------------------
+
+A probe read the database kept after the design repair
+(``5_1_grt_design.odb``) and compared, for each of the 2,462 clock nets,
+the delay from the driver's input to its latest sink on placement
+estimates and on the global routes (slow corner, clock wires estimated on
+M5 as the tree step does). Most nets agree: the mean difference is 2.8 ps
+and 2,351 nets differ by less than 10 ps. A few long upper nets do not:
+
+================================== ===== ========= ========= ============
+Net                                Sinks Estimate  Routed    Route length
+================================== ===== ========= ========= ============
+clknet_2_1_0_clk_regs              17    70.4 ps   182.3 ps  295.8 um
+clknet_2_2_0_clk_regs              12    71.1 ps   151.0 ps  259.9 um
+clknet_1_1_0_u_core.u_writer       13    61.1 ps   140.7 ps  346.0 um
+.beat_clk
+net27200 (top of the register      1     51.3 ps   125.2 ps  253.1 um
+tree)
+clk_tiles_0 (tile trunk)           2     45.6 ps   103.0 ps  287.9 um
+================================== ===== ========= ========= ============
+
+Each of them drives a whole subtree, so every register below moves with it.
+An unbuffered clock wire's delay grows with the square of its length, and
+these wires run 250 to 350 um on the global routes, mostly on M4 and M5.
+The tree step now feeds every clock net whose sinks lie more than 70 um
+from the driver through lines of buffers at most 70 um apart, before it
+balances. On run 7's finished tree that took 29 buffers in 15 groups; a
+reach of 45 um took 144 buffers and raised every register by about 230 ps,
+because it also repeated the trunk. The global-route step's rebalance now
+balances in front of the gates first, as the tree step does, since delay
+put below a gate leaves it early against the registers that launch its
+enable.

@@ -32,3 +32,5 @@ engine_grt_4 (probe: gated branches left alone),2026-12-23,718c8d8,slic_engine,g
 engine_cts_5 (clock gate clones; reverted),2026-12-23,5b3b2b1,slic_engine,clock tree (setup repair; stopped in hold repair),-201.3,-23999.1,n/a,n/a,n/a,n/a,n/a
 tile_route_3,2026-12-23,8a4803c,slic_tile (5 units; one gate level),GDS and sign-off (SIGNOFF PASS),9.6,0.0,6.4,0,0,n/a,n/a
 engine_cts_6,2026-12-23,123b4c1 (RTL 60cbee2),slic_engine (tile views after the tree),global route (setup repair not finished; not routed),-212.0,n/a,-139.8,0,n/a,n/a,n/a
+engine_cts_7,2026-12-23,3fcab85 (RTL 60cbee2),slic_engine (routed tile's views),clock tree (setup +0.039 ps; 87 hold buffers),0.039,n/a,-44.6,n/a,n/a,n/a,n/a
+engine_grt_7,2026-12-23,3fcab85 (RTL 60cbee2),slic_engine (routed tile's views),global route (stopped in setup repair after 1420 moves; not routed),-171.7,-14228.7,-155.3,0,n/a,n/a,n/a
