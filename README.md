@@ -28,13 +28,20 @@ Since that build the clocks are gated at one level (60cbee2): no clock gate
 drives another, the run condition is registered a cycle early with its
 reset term taken from the reset port register, and the tile's root
 condition is part of every tile gate's enable. The routed tile's insertion
-fell from 391 to 437 ps to 281 to 321 ps. On the engine (run 6,
-runs/engine_cts_6.rst) the tree step took 9 minutes instead of 30, put in
-383 hold buffers instead of 21,665, and left the spine's registers at
-697.6 ps against 740 to 1,019 ps, with the tile pins naturally 234.9 ps
-ahead (aim 240.0). Global routing has no overflow, but on the global routes
-the registers spread from 738 to 973 ps, and the rebalance and hold chains
-that follow (7,668 buffers) are the next thing to fix. Run 6 was not routed.
+fell from 391 to 437 ps to 281 to 321 ps.
+
+The engine's tree step now finishes the tree itself (runs/engine_cts_7.rst).
+The tree builder had left each clock gate's branch balanced on its own but
+the gates 620 to 811 ps apart. The step gives wide clock nets larger
+drivers or splits them, puts a buffer beside each tile pin, and balances
+every branch to one target on placement estimates. In run 7 that left
+setup met after the tree (+0.039 ps) with 87 hold buffers, and the
+registers' 5% to 95% within 703 to 735 ps. On the global routes, though, a
+few long upper clock nets came out up to 112 ps slower than estimated and
+the registers spread from 731 to 1,079 ps again, so the rebalance, hold
+chains and setup repair that follow left setup 171.7 ps short, and the run
+was stopped before detailed routing. The tree step now feeds far clock
+sinks through lines of buffers at most 70 um apart (run 8).
 
 RTL freeze is declared (doc/spec.rst, RTL freeze) at 7d58917, with two
 changes after it, each with its reason: ca11ccd and 60cbee2. The frozen
@@ -57,8 +64,8 @@ Figures name the run that made them. "Open" means not measured yet.
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks pass, the rest not applicable); setup +9.6 ps, hold +6.4 ps | runs/tile_route_3.rst |
 | Tile insertion, clock pin to registers | at most 260 ps (plan) | 281.2 / 298.3 / 320.6 ps min / mean / max, skew 39.4 ps (miss of the plan's target) | `make block-metrics-tile`, runs/tile_route_3.rst |
 | Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
-| Engine tree step | hold fixed at the skew | 383 hold buffers, 8 min 56 s; spine registers 697.6 ps, tile pins 462.6 ps | runs/engine_cts_6.rst |
-| Engine global route | no overflow, timing nearly met | 0 overflows; registers 738 to 973 ps on the global routes, setup -212.0 ps and hold -139.8 ps after the rebalance; not routed | runs/engine_cts_6.rst |
+| Engine tree step | hold fixed at the skew | run 7: 87 hold buffers, 12 min 4 s, setup +0.039 ps; registers 5% to 95% within 703 to 735 ps (692 to 786 ps in all) on placement estimates | runs/engine_cts_7.rst, 3fcab85 |
+| Engine global route | no overflow, timing nearly met | run 7: 0 overflows in 23 min; registers 731 to 1,079 ps on the global routes; setup -171.7 ps and hold -155.3 ps after the rebalance, 6,557 hold-chain buffers and 1,420 setup moves; stopped, not routed | runs/engine_cts_7.rst, 3fcab85 |
 | Engine detailed routing and GDS | routed | routed to GDS with two gate levels, 3 M4 spacing violations; setup -104.6 ps, hold -223.0 ps | runs/engine_route_3.rst, ca11ccd |
 | Engine sign-off | SIGNOFF PASS | not passed: equiv, rtl, electrical, slack, clocks, ir, routing and drc fail on that build | runs/engine_route_3.rst |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
@@ -72,16 +79,16 @@ Figures name the run that made them. "Open" means not measured yet.
 
 ## Open items
 
-- Engine timing. On the global routes of run 6 the registers spread by
-  235 ps where the placement estimate had them balanced. The rebalance then
-  moves them all later, and hold chains follow. The cause (clock wire
-  layers, detours, the clock-net split before the rebalance) has not been
-  traced. The label buffer's SRAMs sit 130 to 145 ps after their aim.
+- Engine timing. On the global routes of run 7 a few long upper clock nets
+  were up to 112 ps slower than estimated, and the registers below them
+  with them. The tree step's lines of buffers for far sinks are meant to
+  cure that; their first global route is run 8. The update unit's dividers
+  and the accumulator's lane 0 write gate stay above the balance target
+  (their branches are deeper), and the status port's ``sent_ready``
+  register missed hold by 78.7 ps after run 8's tree, being clocked late
+  against the port budget's mean.
 - Every engine row of signoff/pending still carries the routed figures of
   runs/engine_route_3.rst; none of the fixes since has been routed.
-- The sign-off constraints still time ``scan_out`` setup in the functional
-  mode; only the flow's constraints make it false so far, because a change
-  of the sign-off constraints rebuilds the engine from synthesis.
 - The tile's insertion misses the plan's 260 ps by about 39 ps.
 - Mutant survivors engine 16 and 20 and tile 21 and 103 change no port
   value in the bench's simulator, and engine 16 would show only in a
