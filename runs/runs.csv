@@ -34,3 +34,4 @@ tile_route_3,2026-12-23,8a4803c,slic_tile (5 units; one gate level),GDS and sign
 engine_cts_6,2026-12-23,123b4c1 (RTL 60cbee2),slic_engine (tile views after the tree),global route (setup repair not finished; not routed),-212.0,n/a,-139.8,0,n/a,n/a,n/a
 engine_cts_7,2026-12-23,3fcab85 (RTL 60cbee2),slic_engine (routed tile's views),clock tree (setup +0.039 ps; 87 hold buffers),0.039,n/a,-44.6,n/a,n/a,n/a,n/a
 engine_grt_7,2026-12-23,3fcab85 (RTL 60cbee2),slic_engine (routed tile's views),global route (stopped in setup repair after 1420 moves; not routed),-171.7,-14228.7,-155.3,0,n/a,n/a,n/a
+engine_grt_8,2026-12-23,ceda811 (RTL 60cbee2),slic_engine (routed tile's views),global route (stopped in setup repair after 2586 moves; not routed),-296.6,-11055.7,-130.9,0,n/a,n/a,n/a

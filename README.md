@@ -40,8 +40,15 @@ registers' 5% to 95% within 703 to 735 ps. On the global routes, though, a
 few long upper clock nets came out up to 112 ps slower than estimated and
 the registers spread from 731 to 1,079 ps again, so the rebalance, hold
 chains and setup repair that follow left setup 171.7 ps short, and the run
-was stopped before detailed routing. The tree step now feeds far clock
-sinks through lines of buffers at most 70 um apart (run 8).
+was stopped before detailed routing. Run 8 (runs/engine_grt_8.rst) feeds
+far clock sinks through lines of buffers at most 70 um apart: the
+registers then spread from 756 to 1,026 ps on the global routes, and setup
+still missed by 296.6 ps when its repair was stopped. Two causes are left
+for the next run. The upper nets of the register tree are slow on the
+routes because of their total wire (one net of 17 sinks: 102 ps estimated,
+261 ps routed), which the distance rule does not catch. And the spine's
+reset register, clocked in that late subtree, reaches the gates' enables
+and synchronous resets of the whole spine through about 740 ps of buffers.
 
 RTL freeze is declared (doc/spec.rst, RTL freeze) at 7d58917, with two
 changes after it, each with its reason: ca11ccd and 60cbee2. The frozen
@@ -65,7 +72,7 @@ Figures name the run that made them. "Open" means not measured yet.
 | Tile insertion, clock pin to registers | at most 260 ps (plan) | 281.2 / 298.3 / 320.6 ps min / mean / max, skew 39.4 ps (miss of the plan's target) | `make block-metrics-tile`, runs/tile_route_3.rst |
 | Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
 | Engine tree step | hold fixed at the skew | run 7: 87 hold buffers, 12 min 4 s, setup +0.039 ps; registers 5% to 95% within 703 to 735 ps (692 to 786 ps in all) on placement estimates | runs/engine_cts_7.rst, 3fcab85 |
-| Engine global route | no overflow, timing nearly met | run 7: 0 overflows in 23 min; registers 731 to 1,079 ps on the global routes; setup -171.7 ps and hold -155.3 ps after the rebalance, 6,557 hold-chain buffers and 1,420 setup moves; stopped, not routed | runs/engine_cts_7.rst, 3fcab85 |
+| Engine global route | no overflow, timing nearly met | run 8: 0 overflows in 24 min 31 s; registers 756 to 1,026 ps; setup -296.6 ps after 2,586 setup moves (stopped), hold -130.9 ps after 2,537 hold-chain buffers; not routed. Run 7: 0 overflows in 23 min; registers 731 to 1,079 ps on the global routes; setup -171.7 ps and hold -155.3 ps after the rebalance, 6,557 hold-chain buffers and 1,420 setup moves; stopped, not routed | runs/engine_grt_8.rst, ceda811; runs/engine_cts_7.rst, 3fcab85 |
 | Engine detailed routing and GDS | routed | routed to GDS with two gate levels, 3 M4 spacing violations; setup -104.6 ps, hold -223.0 ps | runs/engine_route_3.rst, ca11ccd |
 | Engine sign-off | SIGNOFF PASS | not passed: equiv, rtl, electrical, slack, clocks, ir, routing and drc fail on that build | runs/engine_route_3.rst |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
@@ -79,10 +86,14 @@ Figures name the run that made them. "Open" means not measured yet.
 
 ## Open items
 
-- Engine timing. On the global routes of run 7 a few long upper clock nets
-  were up to 112 ps slower than estimated, and the registers below them
-  with them. The tree step's lines of buffers for far sinks are meant to
-  cure that; their first global route is run 8. The update unit's dividers
+- Engine timing. On the global routes a few upper clock nets of the
+  register tree are up to 160 ps slower than estimated, and every register
+  below them with them (runs/engine_grt_8.rst). The lines of buffers for far
+  sinks removed the long single wires but not the nets whose total wire is
+  long; those need splitting by total wire. The spine's reset register
+  launches paths of about 740 ps to the whole spine and needs an early
+  clock or a split fanout. The global-route setup repair's cap of 1,500
+  moves did not stop it. The update unit's dividers
   and the accumulator's lane 0 write gate stay above the balance target
   (their branches are deeper), and the status port's ``sent_ready``
   register missed hold by 78.7 ps after run 8's tree, being clocked late
