@@ -62,8 +62,9 @@ proc ::repair_timing_helper { args } {
   append_env_var setup_args SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var setup_args SETUP_MOVE_SEQUENCE -sequence 1
   append_env_var setup_args TNS_END_PERCENT -repair_tns 1
-  # At most 1,500 moves: the setup repair of run 6 printed nothing for over an hour at global
-  # route and was stopped; whatever is left goes to the ECO stage on the routed database.
+  # The setup repair of run 6 printed nothing for over an hour at global route and was stopped.
+  # The cap of 1,500 iterations did not end run 8's repair, which passed 2,586 moves and was
+  # stopped by hand, so a step that does not converge must still be ended from outside.
   log_cmd repair_timing -setup {*}$setup_args {*}$args -max_iterations 1500 -verbose
 
   # Chain hold again on the repaired paths
