@@ -76,8 +76,8 @@ Figures name the run that made them. "Open" means not measured yet.
 | Engine detailed routing and GDS | routed | routed to GDS with two gate levels, 3 M4 spacing violations; setup -104.6 ps, hold -223.0 ps | runs/engine_route_3.rst, ca11ccd |
 | Engine sign-off | SIGNOFF PASS | not passed: equiv, rtl, electrical, slack, clocks, ir, routing and drc fail on that build | runs/engine_route_3.rst |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
-| SLVT share | at most 28% of cells | 8.4% tile (one gate level, routed); engine 3.4% (two gate levels) | `make block-metrics-tile`, runs/tile_route_3.rst; `make block-metrics-engine`, ca11ccd |
-| Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (two gate levels) | as above |
+| SLVT share | at most 28% of cells | 8.4% tile (one gate level, routed); engine 3.9% (one gate level, after run 8's tree step, not final) | `make block-metrics-tile`, runs/tile_route_3.rst; `scripts/block_metrics.sh engine <4_cts.odb>`, ceda811 |
+| Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, one gate level, after run 8's tree step) | as above |
 | Idle power | at most 15% of full load | 13.89% estimate on one gate level (engine synthesized, routed tile, no parasitics, TT); 11.19% on the final netlists of two gate levels | `scripts/power_ratios.sh --engine <synthesized engine> --tile <routed tile> --no-spef`, 3fcab85; `make power-check`, ca11ccd |
 | Half-load power | at most 60% of full load | 59.26% estimate on one gate level (as above; full load 113.0 mW of standard cells); 57.98% on the final netlists of two gate levels | as above |
 | Static IR drop | 0.6% tile, 2.4% engine | 0.397% VDD, 0.365% VSS tile; engine 3.31% VDD, 2.86% VSS on the old grid (miss; not measured on the denser M8) | runs/tile_route_3.rst; runs/engine_route_2.rst |
@@ -107,8 +107,9 @@ Figures name the run that made them. "Open" means not measured yet.
   d2ba92f"). Tile survivors 106 and 109 have not been examined.
 - Power ratios have been measured on one gate level only as an estimate
   (the synthesized engine with the routed tile, no parasitics): idle 13.89%
-  and half load 59.26%, both close to their limits. SLVT share and gating
-  coverage of the engine have not been measured on one gate level.
+  and half load 59.26%, both close to their limits. The engine's SLVT share
+  and gating coverage are measured on one gate level only after the tree
+  step (3.9%, 94.3%), not on a routed engine.
 - In a plain OpenSTA session the hand-off SDC of the shift mode leaves most
   registers unclocked (the gates' clock arcs are disabled with ``scan_en``
   at 1), while the sign-off's own constrained check finds every register
