@@ -541,7 +541,12 @@ each other. On run 6's tree the gates' register groups had means from 620 to
 811 ps on placement estimates, each group within about 10 ps, and the
 global-route spread and the hold repair followed from that. The tree step
 therefore finishes the tree itself, on placement estimates at the slow
-corner. It gives each clock net whose sinks see more than 50 ps of slew the
+corner. It feeds every clock net whose sinks lie more than 70 um from the
+driver through lines of buffers at most 70 um apart, because an unbuffered
+wire's delay grows with the square of its length and the router's detours
+cost most there (runs/engine_cts_7.rst; this rule misses nets whose sinks
+lie close but whose total wire is long, runs/engine_grt_8.rst). It gives
+each clock net whose sinks see more than 50 ps of slew the
 largest buffer or gate as driver and cuts the register nets still over that
 into groups behind buffers of their own, and each tile pin gets a buffer
 beside it. It then balances the whole tree to one target, the 95th
