@@ -119,6 +119,17 @@ Figures name the run that made them. "Open" means not measured yet.
 - The engine's ECO stage (flow/slic_engine/eco.tcl) has only run as far as
   its edits.
 - The bench's runs take about 50 s against the 40 s aim.
+- The tile's mutant draw mutates only tile 0 of the mutant netlist, so a
+  mutant that matters only in other tiles (103) can survive there.
+- The workload run now fails when its full-load window falls under 99% of
+  the 4.5 Gpixel/s peak. That floor is stricter than the 4.15 Gpixel/s goal
+  and tests timing, not function.
+- The floorplan check's bad case was written for the pin-edge rule with a
+  7:4 outline; the check's aspect rule for the tile (1.8 to 2.2) may now fail
+  it on aspect as well. This was read from the code and not run.
+- The engine's 6_final files in a build folder from before run 7 are of the
+  two-gate-level run 3; `make power-check` and `make block-metrics-engine`
+  pick them up by default until the engine is routed again.
 
 ## Tools
 
