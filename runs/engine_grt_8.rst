@@ -83,3 +83,15 @@ nets of the register tree need splitting by their total wire, not by
 distance, and the reset register's paths need either an early clock for
 that register or its fanout split, both of which are changes to be made
 with a reason (the second is an RTL change after the freeze).
+
+A probe after the run
+---------------------
+
+A probe took run 8's tree step database, split every clock net of four or
+more sinks whose outline (driver and sinks) exceeds 120 um into quadrants
+behind a BUFx24 each (29 buffers), and routed it globally with the flow's
+layer settings. The worst upper net improved (clknet_2_1_0_clk_regs: 261.4
+to 125.4 ps routed, 61.1 ps estimated), but the registers still spread
+from 734.9 to 1,022.4 ps (5% at 747.3, 95% at 873.4), so that net is not
+what sets the late tail; what does has not been traced. This split is not
+in the flow.
