@@ -670,7 +670,7 @@ for {set round 1} {$round <= 4} {incr round} {
 set early 0
 set early_stages 0
 foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [rebalance::is_early $inst]} {
         continue
     }
     set term [$inst findITerm CLK]
@@ -692,10 +692,81 @@ utl::info FLW 67 [format "Delayed %d early registers by %d stages; registers %.1
     $early $early_stages [lindex $arrivals 0] [lindex $arrivals end] \
     [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]]]
 
+# 7. An early clock for the spine's reset register
+# The spine's reset register drives the synchronous resets and the clock gates' enables of the
+# whole spine (each gate opens while the reset is low), about 14,000 pins through some 740 ps of
+# buffers and wire. Clocked with the other registers it has no time left: on the global routes of
+# run 8 it was clocked at 994.5 ps, in the late subtree, and its paths to the sequencer's and
+# command unit's gates, clocked at about 551 ps, missed setup by 346 ps (runs/engine_grt_8.rst).
+# Its own input is the reset port register, one short path. So it is clocked early on purpose
+# (useful skew): it moves onto the register tree's net nearest to it whose driver's output arrives
+# about the lead below ahead of the balance target, and the balance leaves it alone
+# (rebalance::early_registers). Its paths to the registers it resets lose that lead from their
+# hold slack, which the hold repair below restores where the reset's buffer tree is short.
+proc early_clock {root target lead window} {
+    set block [ord::get_db_block]
+    set aim [expr {$target - $lead}]
+    set candidates {}
+    foreach net [tree_nets $root] {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set arrival [rebalance::arrival [rebalance::pin_of $term]]
+                if {$arrival ne "" && abs($arrival + 10.0 - $aim) <= $window} {
+                    lappend candidates [list $net [$term getInst] $arrival]
+                }
+            }
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![rebalance::is_early $inst]} {
+            continue
+        }
+        if {![llength $candidates]} {
+            utl::error FLW 101 [format "No clock net within %.0f ps of %.1f ps for %s" $window $aim [$inst getName]]
+        }
+        lassign [$inst getLocation] x y
+        set best {}
+        set best_distance 1e18
+        foreach entry $candidates {
+            lassign [[lindex $entry 1] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $entry
+                set best_distance $distance
+            }
+        }
+        lassign $best net driver arrival
+        set term [$inst findITerm CLK]
+        $term disconnect
+        $term connect $net
+        # Farther than 20 um from the net's driver, the register moves beside it, so that the net's
+        # wire and its other sinks stay as they are; detailed placement legalizes it.
+        if {$best_distance > [ord::microns_to_dbu 20]} {
+            lassign [$driver getLocation] driver_x driver_y
+            $inst setLocation $driver_x [expr {$driver_y + [ord::microns_to_dbu 2.16]}]
+            $inst setPlacementStatus PLACED
+        }
+        incr moved
+        utl::info FLW 100 [format "Early clock: %s on %s (driver at %.1f ps, %.1f um away)." \
+            [$inst getName] [$net getName] $arrival [ord::dbu_to_microns $best_distance]]
+    }
+    return $moved
+}
+set early_lead 200.0
+early_clock $spine_clock $balance_target $early_lead 25.0
+estimate_parasitics -placement
+foreach inst [$block getInsts] {
+    if {[rebalance::is_early $inst]} {
+        utl::info FLW 102 [format "Early clock: %s clocked at %.1f ps, target %.1f ps." [$inst getName] \
+            [rebalance::arrival [rebalance::pin_of [$inst findITerm CLK]]] $balance_target]
+    }
+}
+
 # Keep the tree before repair, for analysis
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
-# 7. Port budgets after the tree, then repair
+# 8. Port budgets after the tree, then repair
 # As flow/scripts/post_cts.tcl, with room for more hold buffers than the default 20% of the
 # instances: the engine's 1,548 SRAM inputs and its tile interfaces need more than a tile.
 # Hold is repaired at the flow's margin. At 30 ps the repair of run 6 found 18,945 endpoints, and

@@ -61,11 +61,13 @@ proc ::repair_timing_helper { args } {
   append_env_var setup_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
   append_env_var setup_args SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var setup_args SETUP_MOVE_SEQUENCE -sequence 1
-  append_env_var setup_args TNS_END_PERCENT -repair_tns 1
   # The setup repair of run 6 printed nothing for over an hour at global route and was stopped.
-  # The cap of 1,500 iterations did not end run 8's repair, which passed 2,586 moves and was
-  # stopped by hand, so a step that does not converge must still be ended from outside.
-  log_cmd repair_timing -setup {*}$setup_args {*}$args -max_iterations 1500 -verbose
+  # The cap of 1,500 iterations did not end run 8's repair, which passed 2,586 moves in about 30
+  # minutes and was stopped by hand: in this OpenROAD the repair takes the violating endpoints
+  # worst first, up to -repair_tns percent of them, and gives each at most -max_passes passes, so
+  # those two bound it. Here it takes the worst 10% with 30 passes each; what is left goes to the
+  # routed database's ECO stage, which times the extracted parasitics.
+  log_cmd repair_timing -setup {*}$setup_args {*}$args -repair_tns 10 -max_passes 30 -verbose
 
   # Chain hold again on the repaired paths
   global_route -start_incremental

@@ -22,6 +22,19 @@ namespace eval rebalance {
     variable count 0
     variable gates through
     variable chain_count 0
+    # Registers clocked early on purpose (post_cts.tcl, early_clock): no balance delays them, and
+    # they count in no target
+    variable early_registers {u_reset.spine_rst_n*}
+}
+
+proc rebalance::is_early {inst} {
+    variable early_registers
+    foreach pattern $early_registers {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # The tiles' own insertion delay at the slow corner, from their timing view
@@ -56,6 +69,9 @@ proc rebalance::sinks {net targets} {
         set master [[$inst getMaster] getName]
         set pin_name [[$term getMTerm] getName]
         if {[string match SDFH* $master] && $pin_name eq "CLK"} {
+            if {[is_early $inst]} {
+                continue
+            }
             lappend found [list $term [dict get $targets flop]]
         } elseif {$master eq "slic_tile" && $pin_name eq "clk"} {
             lappend found [list $term [dict get $targets tile]]
@@ -181,7 +197,7 @@ proc rebalance::place {net targets memo_name applied tolerance} {
 proc rebalance::register_arrivals {} {
     set values {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![is_early $inst]} {
             set term [$inst findITerm CLK]
             if {$term ne "NULL" && [$term getNet] ne "NULL"} {
                 lappend values [arrival [pin_of $term]]
