@@ -2,6 +2,8 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# The engine's detailed routing takes most of its run, so the engine gets more threads than the tile
+ENGINE_CORES ?= 12
 export FLOW_HOME
 
 .PHONY: help
@@ -21,6 +23,7 @@ help:
 # DONT_USE_CELLS, which is why the whole list is given on ORFS's command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 FLOW = python3 flow/stages.py --threads $(NUM_CORES) --set "DONT_USE_CELLS=$(DONT_USE_CELLS)"
+ENGINE_FLOW = python3 flow/stages.py --threads $(ENGINE_CORES) --set "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile WORK_HOME=$(CURDIR)/build/flow \
 	NUM_CORES=$(NUM_CORES) "DONT_USE_CELLS=$(DONT_USE_CELLS)"
 RESULTS = build/flow/results/asap7
@@ -60,10 +63,10 @@ tile-cts-views:
 	$(FLOW) slic_tile cts-views
 
 route-engine: tile-views
-	$(FLOW) slic_engine 6_gds
+	$(ENGINE_FLOW) slic_engine 6_gds
 
 place-engine: tile-views
-	$(FLOW) slic_engine report
+	$(ENGINE_FLOW) slic_engine report
 
 ci-flow:
 	$(FLOW) slic_tile checks
