@@ -48,7 +48,7 @@ tile-views:
 tile-placed-views:
 	$(FLOW) slic_tile placed-views
 
-# The tile's ECO variant starts from the routed base run and is the tile that is signed off.
+# Each level's ECO variant starts from its routed base run and is what is signed off.
 route-tile:
 	$(FLOW) slic_tile eco
 
@@ -63,7 +63,7 @@ tile-cts-views:
 	$(FLOW) slic_tile cts-views
 
 route-engine: tile-views
-	$(ENGINE_FLOW) slic_engine 6_gds
+	$(ENGINE_FLOW) slic_engine eco
 
 place-engine: tile-views
 	$(ENGINE_FLOW) slic_engine report

@@ -237,8 +237,10 @@ def main():
         key = run.through("6_gds")
         eco = Run(options.design, "eco", options.threads, settings)
         source = BUILD / "results" / PLATFORM / options.design / "base"
+        # The engine's ECO sources the shared threshold swap
+        sourced = [PROJECT / "flow/scripts/slvt_swap.tcl"] if options.design == "slic_engine" else []
         key = eco.script(key, "eco", "final", f"flow/{options.design}/eco.tcl", "6_1_fill.odb",
-                         [f"ECO_SOURCE={source}"])
+                         [f"ECO_SOURCE={source}"], sourced)
         key = eco.step(key, "6_report", "final", eco.make_args() + ["do-6_report"], "6_final.odb")
         key = eco.step(key, "6_gds", "final", eco.make_args() + ["do-gds"], "6_final.gds")
         if options.last == "eco-views":

@@ -28,11 +28,10 @@ case $1 in
   *) fail "unknown level $1" ;;
 esac
 # Pick the database
-# The tile is signed off from its ECO run and the engine from its base run. The database is the
-# run's 6_final.odb unless one is named, and a 6_final.odb is read with the run's 6_final.spef.
+# Both levels are signed off from their ECO runs. The database is the run's 6_final.odb unless
+# one is named, and a 6_final.odb is read with the run's 6_final.spef.
 # --bad reads the placed database, which has no clock tree, and the check must fail on it.
-variant=base
-[ "$design" = slic_tile ] && variant=eco
+variant=eco
 results=build/flow/results/asap7/$design/$variant
 database=${2:-$results/6_final.odb}
 if [ "$bad" -eq 1 ]; then

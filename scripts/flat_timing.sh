@@ -65,7 +65,7 @@ if [ "$estimate" -eq 1 ]; then
   parasitics="estimated from placement"
 else
   if [ $# -eq 0 ]; then
-    set -- $results/slic_engine/base/6_final.v $results/slic_engine/base/6_final.spef \
+    set -- $results/slic_engine/eco/6_final.v $results/slic_engine/eco/6_final.spef \
       $results/slic_tile/eco/6_final.v $results/slic_tile/eco/6_final.spef
   fi
   [ $# -eq 4 ] || fail "give the engine's netlist and SPEF, then the tile's"

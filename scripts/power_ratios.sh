@@ -54,8 +54,8 @@ done
 # Pick the netlists
 # The final netlists are taken when both exist, the synthesized ones otherwise.
 if [ -z "$engine" ] && [ -z "$tile" ]; then
-  if [ -f $results/slic_engine/base/6_final.v ] && [ -f $results/slic_tile/eco/6_final.v ]; then
-    engine=$results/slic_engine/base/6_final.v
+  if [ -f $results/slic_engine/eco/6_final.v ] && [ -f $results/slic_tile/eco/6_final.v ]; then
+    engine=$results/slic_engine/eco/6_final.v
     tile=$results/slic_tile/eco/6_final.v
   else
     engine=$results/slic_engine/base/1_2_yosys.v

@@ -929,7 +929,7 @@ def main():
     if not args.netlists:
         args.netlists = [f"{results}/slic_tile/eco/6_final.v"]
         if not args.tile:
-            args.netlists.insert(0, f"{results}/slic_engine/base/6_final.v")
+            args.netlists.insert(0, f"{results}/slic_engine/eco/6_final.v")
     for path in args.netlists:
         if not os.path.isfile(path):
             raise CheckError(f"missing netlist {path}")

@@ -30,12 +30,9 @@ modes="func shift"
 corners="slow fast typical"
 
 # Pick the signed-off database
-# The tile is signed off from its ECO run, the engine from its ECO run once there is one.
+# Both levels are signed off from their ECO runs.
 results=build/flow/results/asap7/$design
-variant=base
-if [ "$design" = slic_tile ] || [ -f "$results/eco/6_final.odb" ]; then
-  variant=eco
-fi
+variant=eco
 source_dir=$results/$variant
 database=$source_dir/6_final.odb
 spef=$source_dir/6_final.spef

@@ -8,8 +8,8 @@ tile_views = "eco/views_6_final"
 
 [files]
 synth = "build/flow/results/asap7/slic_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/slic_engine/base/6_final.odb"
-gds = "build/flow/results/asap7/slic_engine/base/6_final.gds"
+odb = "build/flow/results/asap7/slic_engine/eco/6_final.odb"
+gds = "build/flow/results/asap7/slic_engine/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -24,6 +24,13 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Swap the failing setup paths to SLVT
+# No wire moves, so this goes first, and the hold chains below then see the setup slack it frees.
+source $::env(FLOW_SCRIPTS)/slvt_swap.tcl
+slvt_swap 5.0 3000 4
+utl::info FLW 83 [format "After the SLVT swap: setup %.1f ps, hold %.1f ps." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Upsize the drivers of nets over the slew limit
 # The limit is the libraries' 320 ps; drivers whose loads see more than 290 ps at the slow corner
 # get the next drive strength of their own cell, and detailed placement makes room.
