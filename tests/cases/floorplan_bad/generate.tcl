@@ -1,7 +1,7 @@
 # Bad floorplan case
 
 # Build a small tile whose scan pins lie on the north edge
-# The floorplan check must fail on it. Every other tile rule holds: 58% utilization, a 7:4
+# The floorplan check must fail on it. Every other tile rule holds: 58% utilization, a 2:1
 # outline, the interfaces in order from west to east and the clock and reset in the middle.
 # Run with: openroad -exit tests/cases/floorplan_bad/generate.tcl
 set here [file dirname [file normalize [info script]]]
@@ -30,7 +30,7 @@ link_design slic_tile
 file delete $netlist
 
 # Size the outline for 58% and place the cells in rows
-initialize_floorplan -die_area {0 0 7.56 4.32} -core_area {1.08 1.08 6.48 3.24} -site asap7sc7p5t
+initialize_floorplan -die_area {0 0 8.64 4.32} -core_area {1.08 1.08 6.48 3.24} -site asap7sc7p5t
 source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 set block [ord::get_db_block]
 set index 0

@@ -3,7 +3,7 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN slic_tile ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 7560 4320 ) ;
+DIEAREA ( 0 0 ) ( 8640 4320 ) ;
 ROW ROW_0 asap7sc7p5t 1080 1080 N DO 100 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 100 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 1080 1620 N DO 100 BY 1 STEP 54 0 ;
@@ -12,29 +12,29 @@ ROW ROW_4 asap7sc7p5t 1080 2160 N DO 100 BY 1 STEP 54 0 ;
 ROW ROW_5 asap7sc7p5t 1080 2430 FS DO 100 BY 1 STEP 54 0 ;
 ROW ROW_6 asap7sc7p5t 1080 2700 N DO 100 BY 1 STEP 54 0 ;
 ROW ROW_7 asap7sc7p5t 1080 2970 FS DO 100 BY 1 STEP 54 0 ;
-TRACKS X 116 DO 93 STEP 80 LAYER Pad ;
+TRACKS X 116 DO 107 STEP 80 LAYER Pad ;
 TRACKS Y 116 DO 53 STEP 80 LAYER Pad ;
-TRACKS X 116 DO 93 STEP 80 LAYER M9 ;
+TRACKS X 116 DO 107 STEP 80 LAYER M9 ;
 TRACKS Y 116 DO 53 STEP 80 LAYER M9 ;
-TRACKS X 116 DO 93 STEP 80 LAYER M8 ;
+TRACKS X 116 DO 107 STEP 80 LAYER M8 ;
 TRACKS Y 116 DO 53 STEP 80 LAYER M8 ;
-TRACKS X 16 DO 118 STEP 64 LAYER M7 ;
+TRACKS X 16 DO 135 STEP 64 LAYER M7 ;
 TRACKS Y 16 DO 68 STEP 64 LAYER M7 ;
-TRACKS X 60 DO 156 STEP 48 LAYER M6 ;
+TRACKS X 60 DO 179 STEP 48 LAYER M6 ;
 TRACKS Y 16 DO 68 STEP 64 LAYER M6 ;
-TRACKS X 12 DO 158 STEP 48 LAYER M5 ;
+TRACKS X 12 DO 180 STEP 48 LAYER M5 ;
 TRACKS Y 12 DO 90 STEP 48 LAYER M5 ;
-TRACKS X 45 DO 209 STEP 36 LAYER M4 ;
+TRACKS X 45 DO 239 STEP 36 LAYER M4 ;
 TRACKS Y 12 DO 90 STEP 48 LAYER M4 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M3 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M3 ;
 TRACKS Y 9 DO 120 STEP 36 LAYER M3 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M2 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M2 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M2 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M2 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M2 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M2 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M2 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M2 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M2 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M2 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M2 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M2 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M2 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M2 ;
 TRACKS Y 45 DO 16 STEP 270 LAYER M2 ;
 TRACKS Y 81 DO 16 STEP 270 LAYER M2 ;
 TRACKS Y 117 DO 16 STEP 270 LAYER M2 ;
@@ -42,7 +42,7 @@ TRACKS Y 153 DO 16 STEP 270 LAYER M2 ;
 TRACKS Y 189 DO 16 STEP 270 LAYER M2 ;
 TRACKS Y 225 DO 16 STEP 270 LAYER M2 ;
 TRACKS Y 270 DO 15 STEP 270 LAYER M2 ;
-TRACKS X 9 DO 210 STEP 36 LAYER M1 ;
+TRACKS X 9 DO 240 STEP 36 LAYER M1 ;
 TRACKS Y 9 DO 120 STEP 36 LAYER M1 ;
 COMPONENTS 24 ;
     - r0 DFFHQNx1_ASAP7_75t_L + PLACED ( 1080 1080 ) N ;
