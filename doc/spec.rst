@@ -564,6 +564,17 @@ hold. Hold is fixed at its cause, the skew. The flow reports the hold
 buffers of every stage, and a repair that has not converged within about
 half an hour is stopped and its cause read.
 
+The spine's reset register is the one register that is clocked early on
+purpose. It drives the synchronous resets and the gate enables of the whole
+spine, about 14,000 pins behind some 740 ps of buffers and wire, and clocked
+with the others it has no time left for that net (run 8 missed setup by
+346 ps from it, runs/engine_grt_8.rst). The tree step therefore hangs it on
+the register tree's nearest net that arrives about 200 ps ahead of the
+balance target, and neither balance moves it. Its only input is the reset
+port register, a short path that takes the 200 ps from its setup slack. Its
+shortest reset paths lose the same 200 ps of hold slack at the slow corner
+(about 130 ps at the fast one), which the hold repair restores.
+
 Scan chains are ordered by clock branch: the stitching groups flops by the
 gate that drives them, so a chain crosses between branches only at the ends
 of a group. Each engine chain crosses from a tile branch to the spine once,
