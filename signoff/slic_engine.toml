@@ -2,14 +2,16 @@ include = "signoff/slic_engine.limits.toml"
 design = "designs/slic_engine.json"
 patience = 4
 
-# The tile's views come from its routed database; CI's early run takes the placed ones.
+# The tile's views come from its routed database; CI's early run takes the placed ones. The engine
+# is signed off from its ECO run (engine_run = base reads the routed database ahead of the ECO).
 [vars]
 tile_views = "eco/views_6_final"
+engine_run = "eco"
 
 [files]
 synth = "build/flow/results/asap7/slic_engine/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/slic_engine/eco/6_final.odb"
-gds = "build/flow/results/asap7/slic_engine/eco/6_final.gds"
+odb = "build/flow/results/asap7/slic_engine/$engine_run/6_final.odb"
+gds = "build/flow/results/asap7/slic_engine/$engine_run/6_final.gds"
 
 [[mode]]
 name = "func"
