@@ -17,12 +17,123 @@ foreach library $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
+# Registers with a rising clock edge
+# Every register of both levels is rising-edge, so a register without a rising clock arrival at
+# its clock pin is unclocked. OpenSTA still gives it the clock's fall through a stopped gate.
+proc clocked_registers {} {
+    set registers [all_registers -edge_triggered -clock_pins]
+    set clocked 0
+    foreach pin $registers {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+            incr clocked
+        }
+    }
+    return [list [llength $registers] $clocked]
+}
+
+# Follow a case value from its ports or pins to the pins that it holds
+# The walk goes on through cells whose outputs all turn constant (the buffers of scan_en), and
+# stops at every other load, which is a leaf. Clock gate inputs held at 1 are kept apart.
+proc case_cone {objects} {
+    set nets {}
+    set loads {}
+    foreach object $objects {
+        if {[sta::object_type $object] eq "Port"} {
+            set net [get_nets -quiet [get_full_name $object]]
+            if {$net eq ""} {
+                error "no net for the port [get_full_name $object]"
+            }
+            lappend nets $net
+        } else {
+            lappend loads $object
+        }
+    }
+    set leaves [dict create]
+    set gates {}
+    set seen [dict create]
+    while {[llength $nets] || [llength $loads]} {
+        foreach net $nets {
+            lappend loads {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+        }
+        set nets {}
+        set next {}
+        foreach pin $loads {
+            set name [get_full_name $pin]
+            set value [sta::pin_sim_logic_value $pin]
+            if {[dict exists $seen $name] || $value ni {0 1}} {
+                continue
+            }
+            dict set seen $name 1
+            set instance [$pin instance]
+            if {[get_property $instance is_clock_gate] && $value == 1} {
+                lappend gates $pin
+                continue
+            }
+            set free 0
+            foreach output [get_pins -of_objects $instance -filter "direction == output"] {
+                if {[sta::pin_sim_logic_value $output] in {0 1}} {
+                    lappend next [get_nets -of_objects $output]
+                } else {
+                    set free 1
+                }
+            }
+            if {$free} {
+                dict lappend leaves $value $pin
+            }
+        }
+        set loads {}
+        set nets $next
+    }
+    return [list $leaves $gates]
+}
+
+# Keep open clock gates in the clock tree
+# OpenSTA disables the clock arc of an ASAP7 ICG whose ENA or SE is held at 1, so no rising edge
+# reaches the registers behind it, while sign-off times them. Where a case value holds a clock
+# gate open, it is set on the leaf pins instead, and no path is timed to the gate's enable pins,
+# whose checks the constant removed, which leaves the clock arc in place. Nothing here may
+# update timing: a set_load after that is timed wrongly until the SPEF is read again.
+set ::moved_cases {}
+rename set_case_analysis set_case_analysis_as_read
+proc set_case_analysis {value objects} {
+    set_case_analysis_as_read $value $objects
+    lassign [case_cone $objects] leaves gates
+    if {![llength $gates]} {
+        return
+    }
+    unset_case_analysis $objects
+    set count 0
+    dict for {held pins} $leaves {
+        set_case_analysis_as_read $held $pins
+        incr count [llength $pins]
+    }
+    set instances [dict create]
+    foreach pin $gates {
+        dict set instances [get_full_name [$pin instance]] [$pin instance]
+    }
+    set enables {}
+    foreach instance [dict values $instances] {
+        foreach input [get_pins -of_objects $instance -filter "direction == input"] {
+            if {![get_property [$input liberty_port] is_clock]} {
+                lappend enables $input
+            }
+        }
+    }
+    set_false_path -to $enables
+    set names [join [lmap object $objects {get_full_name $object}] ", "]
+    lappend ::moved_cases $value $names $count [dict size $instances]
+    say "set_case_analysis $value on $names holds [dict size $instances] clock gates open:\
+         moved to $count leaf pins, no paths to [llength $enables] gate enable pins"
+}
+
 # Read the sign-off constraints against the built tree
 # The parasitics are read first, so that at_mean_arrival measures the routed tree.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/flow/constraints/$design.$mode.sdc
 set_propagated_clock [all_clocks]
-say "read the $mode constraints"
+lassign [clocked_registers] registers clocked
+say "read the $mode constraints: $clocked of $registers registers clocked"
 
 # Record the slacks for the check
 proc ps {seconds} {
@@ -47,6 +158,7 @@ foreach port [get_ports *] {
 set figures [open $views/check/$tag.original w]
 puts $figures "setup_wns [ps [sta::worst_slack_cmd max]]"
 puts $figures "hold_wns [ps [sta::worst_slack_cmd min]]"
+puts $figures "registers $registers $clocked"
 foreach port [lsort -dictionary $signals] {
     set object [get_ports $port]
     puts $figures "port $port [port_slack $object max] [port_slack $object min]"
@@ -100,14 +212,14 @@ foreach line [split [read $source] \n] {
         error "unresolved reference pin: $line"
     }
 
-    # Gather the port settings that differ only by port into one command each
-    if {[regexp {^(set_input_delay|set_output_delay|set_load|set_driving_cell) (.*) \[get_ports \{(.+)\}\]$} \
-             $line -> command options port]} {
-        set key "$command $options"
+    # Gather the port and pin settings that differ only by object into one command each
+    if {[regexp {^(set_input_delay|set_output_delay|set_load|set_driving_cell|set_case_analysis) (.*) \[(get_ports|get_pins) \{(.+)\}\]$} \
+             $line -> command options getter object]} {
+        set key [list $getter "$command $options"]
         if {![dict exists $grouped $key]} {
             lappend lines [list group $key]
         }
-        dict lappend grouped $key $port
+        dict lappend grouped $key $object
     } else {
         lappend lines [list line $line]
     }
@@ -123,6 +235,13 @@ puts $handoff "# Port budgets count from the clock arrival at one reference regi
 puts $handoff "# added to every input delay and taken from every output delay. This file holds at the $corner corner only."
 dict for {pin sides} $references {
     puts $handoff [format "# Reference %s: early %.4f, late %.4f" $pin [dict get $sides min] [dict get $sides max]]
+}
+foreach {value objects pins gates} $::moved_cases {
+    puts $handoff "#"
+    puts $handoff "# Case value $value of $objects is set on the $pins leaf pins that it holds rather than on $objects itself,"
+    puts $handoff "# leaving out the $gates clock gates that it holds open, and no path is timed to those gates' enable pins."
+    puts $handoff "# OpenSTA passes no rising edge through an ICG whose ENA or SE is at 1, which would leave the registers"
+    puts $handoff "# behind the gates unclocked."
 }
 proc wrapped {names} {
     set rows {}
@@ -156,7 +275,8 @@ foreach entry $lines {
     if {$kind eq "line"} {
         puts $handoff $text
     } else {
-        puts $handoff "$text \[get_ports {[wrapped [dict get $grouped $text]]}\]"
+        lassign $text getter command
+        puts $handoff "$command \[$getter {[wrapped [dict get $grouped $text]]}\]"
     }
 }
 close $handoff
