@@ -77,7 +77,7 @@ check() {
     timeout 3600 sta -no_init -no_splash -exit -threads "$threads" scripts/views_check.tcl > "$log" 2>&1
 }
 
-# Check a hand-off SDC with one port budget moved
+# Check two bad hand-off SDCs: one port budget moved, and a case value back on its port
 if [ "$bad" -eq 1 ]; then
   tag=$design.func.slow
   for file in "$out/$tag.sdc" "$out/check/$tag.original" "$out/$design.v" "$out/$design.slow.spef"; do
@@ -99,7 +99,25 @@ if [ "$bad" -eq 1 ]; then
   status=$?
   grep "^views_check" build/views/bad/$tag.check.log | sed "s/^/views: /"
   [ "$status" -eq 0 ] && fail "the check passed a hand-off SDC with a moved budget"
-  fail "the check found the moved budget (bad case)"
+
+  # Hold the moved case value on its port again, which stops the clock at the open gates
+  tag=$design.shift.slow
+  for file in "$out/$tag.sdc" "$out/check/$tag.original" "$out/$design.slow.spef"; do
+    [ -f "$file" ] || fail "missing $file; run make views-${design#slic_} first"
+  done
+  sdc=build/views/bad/$tag.sdc
+  read -r value port <<< "$(sed -n 's/^# Case value \([01]\) of \(\S*\) is set on .*/\1 \2/p' "$out/$tag.sdc" | head -1)"
+  [ -n "$port" ] || fail "no moved case value in $out/$tag.sdc"
+  cp "$out/$tag.sdc" "$sdc"
+  echo "set_case_analysis $value [get_ports {$port}]" >> "$sdc"
+  echo "views: bad case: $port held at $value on its port in $sdc"
+  check "$tag" "$sdc" "$out/check/$tag.original" build/views/bad/$tag.check.log
+  status=$?
+  grep "^views_check" build/views/bad/$tag.check.log | sed "s/^/views: /"
+  [ "$status" -eq 0 ] && fail "the check passed a hand-off SDC that leaves registers unclocked"
+  grep -q "registers that the original constraints clock have no clock" build/views/bad/$tag.check.log \
+    || fail "the check failed the unclocked registers without counting them"
+  fail "the check found the moved budget and the unclocked registers (bad cases)"
 fi
 
 # Start afresh
@@ -184,16 +202,17 @@ done
 
 # Summarize
 {
-  echo "Hand-off SDC check of $design from $database, tolerance 1 ps"
-  format="%-8s %-8s %12s %12s %12s %12s %8s\n"
-  printf "$format" mode corner "setup orig" "setup hand" "hold orig" "hold hand" "verdict"
+  echo "Hand-off SDC check of $design from $database, tolerance 1 ps, registers with a rising clock edge"
+  format="%-8s %-8s %12s %12s %12s %12s %11s %11s %8s\n"
+  printf "$format" mode corner "setup orig" "setup hand" "hold orig" "hold hand" "clock orig" "clock hand" "verdict"
   for mode in $modes; do
     for corner in $corners; do
       log=$out/logs/check_$design.$mode.$corner.log
       setup=$(sed -n 's/.*setup_wns *original *\(\S*\) ps, hand-off *\(\S*\) ps.*/\1 \2/p' "$log" 2>/dev/null)
       hold=$(sed -n 's/.*hold_wns *original *\(\S*\) ps, hand-off *\(\S*\) ps.*/\1 \2/p' "$log" 2>/dev/null)
+      clocked=$(sed -n 's/.*registers clocked: original \([0-9]*\) of [0-9]*, hand-off \([0-9]*\) of .*/\1 \2/p' "$log" 2>/dev/null)
       verdict=$(grep -o "PASS$\|FAIL (.*" "$log" 2>/dev/null | tail -1)
-      printf "$format" "$mode" "$corner" ${setup:-- -} ${hold:-- -} "${verdict:-none}"
+      printf "$format" "$mode" "$corner" ${setup:-- -} ${hold:-- -} ${clocked:-- -} "${verdict:-none}"
     done
   done
 } > "$out/reports/$design.check.rpt"

@@ -29,7 +29,19 @@ proc port_slack {port side} {
     }
     return [format %.3f $slack]
 }
+
+# Count the clocked registers
+# Every register of both levels is rising-edge, so one without a rising clock arrival is unclocked.
+set registers [all_registers -edge_triggered -clock_pins]
+set clocked 0
+foreach pin $registers {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e20} {
+        incr clocked
+    }
+}
 set figures [dict create]
+dict set figures registers [list [llength $registers] $clocked]
 dict set figures setup_wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 dict set figures hold_wns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 foreach port [get_ports *] {
@@ -44,6 +56,11 @@ foreach line [split [read $source] \n] {
         dict set original $port [list $setup $hold]
     } elseif {[regexp {^(setup_wns|hold_wns) (\S+)$} $line -> name value]} {
         dict set original $name $value
+    } elseif {[regexp {^registers ([0-9]+) ([0-9]+)$} $line -> total count]} {
+        dict set original registers [list $total $count]
+    } elseif {$line ne ""} {
+        say "unparsed line in $::env(VIEW_ORIGINAL): $line"
+        exit 1
     }
 }
 close $source
@@ -62,11 +79,28 @@ foreach name {setup_wns hold_wns} {
         continue
     }
     set difference [differ [dict get $original $name] [dict get $figures $name]]
-    say [format "%-9s original %10s ps, hand-off %10s ps, difference %s ps" $name \
+    say [format "%-9s original %10s ps, hand-off %10s ps, difference %.3f ps" $name \
              [dict get $original $name] [dict get $figures $name] $difference]
     if {$difference > $tolerance} {
-        lappend failures "$name differs by $difference ps"
+        lappend failures "$name differs by [format %.3f $difference] ps"
     }
+}
+
+# Compare the clocked registers
+# A register that the original constraints clock and the hand-off SDC does not is a failure, even
+# where the worst slacks agree.
+if {[dict exists $original registers]} {
+    lassign [dict get $original registers] total before
+    lassign [dict get $figures registers] present after
+    say "registers clocked: original $before of $total, hand-off $after of $present"
+    if {$present != $total} {
+        lappend failures "$present registers in the netlist, $total in the original session"
+    }
+    if {$after < $before} {
+        lappend failures "[expr {$before - $after}] registers that the original constraints clock have no clock"
+    }
+} else {
+    lappend failures "no register count in $::env(VIEW_ORIGINAL)"
 }
 
 # Compare each port's setup and hold slack, so that a budget off the worst path counts too
@@ -74,7 +108,7 @@ set compared 0
 set largest 0.0
 set largest_port ""
 dict for {port slacks} $original {
-    if {$port in {setup_wns hold_wns}} {
+    if {$port in {setup_wns hold_wns registers}} {
         continue
     }
     if {![dict exists $figures $port]} {
@@ -100,7 +134,7 @@ if {[llength $failures]} {
     foreach failure [lrange $failures 0 9] {
         say "differs: $failure"
     }
-    say "FAIL ([llength $failures] over $tolerance ps)"
+    say "FAIL ([llength $failures] [expr {[llength $failures] == 1 ? "difference" : "differences"}])"
     exit 1
 }
 say "PASS"
