@@ -111,10 +111,10 @@ Views
 and ``build/views/slic_engine/`` (``make views-tile`` and
 ``make views-engine`` write one level). It reads the routed databases that
 sign-off reads and does not run the flow. For the tile that is
-``build/flow/results/asap7/slic_tile/eco/6_final.odb``, for the engine
-``eco/6_final.odb`` once the engine has an ECO run and ``base/6_final.odb``
-until then, each with its ``6_final.spef`` and ``6_final.v``. When one of
-these files is missing, the target stops with its name.
+``build/flow/results/asap7/slic_tile/eco/6_final.odb`` and for the engine
+``build/flow/results/asap7/slic_engine/eco/6_final.odb``, each with its
+``6_final.spef`` and ``6_final.v``. When one of these files is missing, the
+target stops with its name.
 
 =================== ==================== ====================================
 View                Corners              File in ``build/views/LEVEL/``
@@ -208,10 +208,10 @@ constraints with that arrival resolved to a number:
 * The header names the reference register and its two arrivals.
 
 For example, the tile's ``func`` budget of 400 ps at the slow corner, with a
-reference arrival of 350.9088 ps early and 418.7155 ps late, becomes
-``set_input_delay 818.7155 ... -max`` and ``set_input_delay 350.9088 ... -min``
-on the inputs, and ``set_output_delay -18.7155 ... -max`` and
-``set_output_delay -350.9088 ... -min`` on the outputs.
+reference arrival of 252.7495 ps early and 298.5608 ps late, becomes
+``set_input_delay 698.5608 ... -max`` and ``set_input_delay 252.7495 ... -min``
+on the inputs, and ``set_output_delay 101.4392 ... -max`` and
+``set_output_delay -252.7495 ... -min`` on the outputs.
 
 Because the arrival moves with the corner, you must read the file of the
 corner that you time. The reference arrivals were these:
@@ -220,18 +220,48 @@ corner that you time. The reference arrivals were these:
 Level           Mode     slow, early / late  fast, early / late  typical, early /
                          (ps)                (ps)                late (ps)
 =============== ======== =================== =================== ===================
-``slic_tile``   func     350.9 / 418.7       209.4 / 244.6       259.9 / 307.2
-``slic_tile``   shift    364.0 / 414.9       219.7 / 250.0       271.3 / 309.1
+``slic_tile``   func     252.7 / 298.6       152.1 / 178.6       188.3 / 221.4
+``slic_tile``   shift    252.7 / 298.6       152.1 / 178.6       188.3 / 221.4
 ``slic_engine`` func     950.9 / 1,092.2     676.6 / 769.2       774.2 / 884.6
 ``slic_engine`` shift    868.8 / 986.3       594.6 / 676.3       693.4 / 788.0
 =============== ======== =================== =================== ===================
 
-The slow file read at the fast corner would therefore shift the tile's port
-paths by 141 to 174 ps. The rest of each file is the constraints as OpenSTA's
-``write_sdc`` writes them: the clock, its uncertainty, propagated clocks,
-case analysis on ``scan_en``, port loads and driving cells, the derates
-(10% on the SRAMs) and the false paths, with ports of equal settings in one
-command.
+The tile's two modes share their reference register, because every register
+is clocked in both. The slow file read at the fast corner would therefore
+shift the tile's port paths by 101 to 120 ps. The rest of each file is the
+constraints as OpenSTA's ``write_sdc`` writes them: the clock, its
+uncertainty, propagated clocks, case analysis on ``scan_en``, port loads and
+driving cells, the derates (10% on the SRAMs) and the false paths, with ports
+or pins of equal settings in one command.
+
+Clock gates in shift mode
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``shift`` constraints hold ``scan_en`` at 1, which opens every clock gate
+through its test enable. OpenSTA disables the clock arc (CLK to GCLK) of an
+ASAP7 ``ICGx1`` whose ENA or SE is held at 1, so no rising edge passes the
+gate and the registers behind it have no clock. With ``scan_en`` held on its
+port, 4,804 of the tile's 5,129 registers are unclocked in a plain OpenSTA
+session, and ``check_setup`` reports 8,497 unconstrained endpoints. Sign-off
+times every register in this mode.
+
+The ``shift`` hand-off SDC therefore holds ``scan_en`` at 1 on the pins that
+it reaches instead of on the port. These are the SE pins of the tile's 5,129
+scan flops, in one ``set_case_analysis 1`` command. The 59 clock gates get no
+case value, and a ``set_false_path -to`` on their ENA and SE pins removes the
+setup and hold checks that the constant would have removed. The clock then
+passes each gate with the gate's own delay, and the file names only ports and
+leaf pins. Its header states which case value was moved and how many gates it
+holds open. The ``func`` SDC holds ``scan_en`` at 0, which opens no gate, so
+it keeps the case value on the port.
+
+The view script moves the value while it reads the sign-off constraints, so
+the reference register is chosen among all registers in both modes. A
+``-combinational`` generated clock on each gate's GCLK does not serve as a
+substitute, because OpenSTA cannot trace its source latency through the
+disabled arc. The gated clocks then start at 0 ps instead of 201 to 235 ps
+(slow corner), and hold reads 186.7 ps negative. If you write your own
+``shift`` constraints, keep ``scan_en`` off the port in the same way.
 
 Checking the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,29 +269,44 @@ Checking the hand-off SDC
 For each mode and corner, ``make views`` times the routed database with the
 original constraints in OpenROAD and then reads the hand-off SDC into a
 fresh ``sta`` session with the netlist, the libraries of the cells, the SRAMs
-and the tile, and the SPEF. It compares the worst setup and hold slack and
-each port's own setup and hold slack, and fails when any of them differs by
-more than 1 ps. The port slacks are compared as well because a budget off the
-worst path leaves the worst slacks unchanged. ``make views-check-bad`` moves
-the setup budget of one tile input (``ctl_labels``) by 20 ps in the slow
-``func`` file. The worst slacks stay at 7.058 ps and 29.035 ps, and the check
-fails on that port's slack, 199.292 ps against 179.292 ps.
+and the tile, and the SPEF. The check fails when one of these holds:
+
+* The worst setup or hold slack, or a port's own setup or hold slack,
+  differs by more than 1 ps.
+* Fewer registers have a rising clock edge at their clock pin than in the
+  original session. Every register of both levels is rising-edge.
+
+The port slacks are compared because a budget off the worst path leaves the
+worst slacks unchanged. The registers are counted because a register without
+a clock has no path that a slack could show. ``make views-check-bad`` runs
+the check on two bad files and must fail on both:
+
+* The setup budget of one tile input (``ctl_labels``) is moved by 20 ps in
+  the slow ``func`` file. The worst slacks stay at 9.578 ps and 24.457 ps,
+  and the check fails on that port's slack, 268.580 ps against 248.580 ps.
+* ``scan_en`` is held at 1 on its port again in the slow ``shift`` file. The
+  check counts 325 of 5,129 registers clocked against 5,129 and fails, along
+  with the worst slacks and 660 port slacks.
 
 The check printed these worst slacks (ps), original against hand-off. The
-largest difference of any port slack was 0.001 ps. The tile's figures come
-from its signed-off ECO database, the engine's from the older routed engine
+largest difference of any port slack was 0.001 ps, and every register of the
+tile was clocked in every file. The tile's figures come from its signed-off
+ECO database and equal those of the sign-off timing reports on that database
+to their 0.1 ps. The engine's figures come from the older routed engine
 database named above, so the engine's misses are not those of the current
-flow.
+flow. They were also taken with ``scan_en`` held on its port, so the engine's
+``shift`` rows and reference arrivals leave out the registers behind the
+spine's clock gates.
 
 =============== ======== ========= ===================== =====================
 Level           Mode     Corner    Setup                 Hold
 =============== ======== ========= ===================== =====================
-``slic_tile``   func     slow      7.058 / 7.058         29.035 / 29.035
-``slic_tile``   func     fast      310.743 / 310.743     0.810 / 0.810
-``slic_tile``   func     typical   250.081 / 250.081     14.458 / 14.458
-``slic_tile``   shift    slow      6,659.519 / 6,659.519 35.983 / 35.983
-``slic_tile``   shift    fast      6,816.332 / 6,816.332 11.066 / 11.066
-``slic_tile``   shift    typical   6,759.855 / 6,759.855 19.843 / 19.843
+``slic_tile``   func     slow      9.578 / 9.578         24.457 / 24.457
+``slic_tile``   func     fast      340.838 / 340.838     6.449 / 6.449
+``slic_tile``   func     typical   243.540 / 243.540     15.735 / 15.735
+``slic_tile``   shift    slow      6,736.918 / 6,736.918 24.457 / 24.457
+``slic_tile``   shift    fast      6,851.839 / 6,851.839 6.449 / 6.449
+``slic_tile``   shift    typical   6,810.879 / 6,810.879 15.735 / 15.735
 ``slic_engine`` func     slow      -104.610 / -104.610   -192.112 / -192.112
 ``slic_engine`` func     fast      117.123 / 117.123     -224.326 / -224.326
 ``slic_engine`` func     typical   64.034 / 64.034       -194.169 / -194.169
@@ -270,15 +315,8 @@ Level           Mode     Corner    Setup                 Hold
 ``slic_engine`` shift    typical   6,612.520 / 6,612.520 -194.169 / -194.169
 =============== ======== ========= ===================== =====================
 
-The check shows that the hand-off SDC times the routed netlist as the
-original constraints do. It was run in OpenSTA only, so it does not show that
-your flow reads every command the same way.
-
-Note that in the ``shift`` mode most registers are not timed. With
-``scan_en`` held at 1, OpenSTA disables the clock arc (CLK to GCLK) of every
-clock gate as constant, which ``report_disabled_edges`` lists for all 59 gates
-of the tile. The tile's registers behind the gates then see no clock arrival,
-and ``check_setup`` reports 8,497 unconstrained endpoints (the tile's hand-off
-SDC at the slow corner, read in ``sta``). The scan ports therefore show no
-path in the ``shift`` port reports. The original constraints gave the same
-port slacks, so the hand-off SDC inherits this and does not cause it.
+In ``shift`` mode the tile's worst setup path ends at ``scan_out[0]`` and its
+worst hold path starts at ``scan_in[3]``, as in sign-off. The check shows
+that the hand-off SDC times the routed netlist as the original constraints
+do. It was run in OpenSTA only, so it does not show that your flow reads
+every command the same way.
