@@ -174,11 +174,15 @@ fi
 # Report power at TT
 say "reporting power in OpenSTA"
 step=$SECONDS
+groups=$work/power_groups.rpt
+[ $bad = 1 ] && groups=$work/power_groups_bad.rpt
+rm -f $groups
 POWER_ENGINE=$engine POWER_TILE=$tile POWER_ENGINE_SPEF=$engine_spef POWER_TILE_SPEF=$tile_spef POWER_SDC=$sdc \
   POWER_SCOPE=bench/slic_engine_tb/dut POWER_SAIF_FULL=$full_saif POWER_SAIF_IDLE=$idle_saif \
-  POWER_SAIF_HALF=$activity/half.saif \
+  POWER_SAIF_HALF=$activity/half.saif POWER_SWAPPED=$bad POWER_GROUPS=$groups \
   sta -no_init -no_splash -exit scripts/power_ratios.tcl 2>&1 | tee $work/sta.log | grep --line-buffered -v "^Warning"
 status=${PIPESTATUS[0]}
 say "OpenSTA took $((SECONDS - step)) s, $((SECONDS - start)) s in all"
 [ $status = 0 ] && grep -qx "ratios: PASS" $work/sta.log || verdict "ratios out of limits or not measured$estimate, see $work/sta.log" FAIL
-verdict "idle and half load within their limits$estimate" PASS
+[ -s $groups ] || verdict "no groups by level in $groups" FAIL
+verdict "idle and half load within their limits$estimate, groups by level in $groups" PASS

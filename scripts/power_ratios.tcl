@@ -69,6 +69,66 @@ set pin_count [expr {[llength [get_pins -hierarchical * -filter "is_hierarchical
                      + [llength [get_ports *]]}]
 note "$pin_count cell and port pins"
 
+# Sort the cells by level and group
+# OpenSTA gives its groups for the whole design only, so each cell is put in the group that
+# report_power would give it: macro, then clock network (every output in the clock fanout), then
+# register, then combinational. The split is checked against report_power in every window.
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_sources $source }
+}
+foreach pin [get_fanout -from $clock_sources -flat] { set clock_pin($pin) 1 }
+foreach pin [get_pins -hierarchical * -filter "is_hierarchical == 0 && direction == output"] {
+    if {![info exists clock_pin($pin)]} { set drives_data([get_cells -of_objects $pin]) 1 }
+}
+foreach cell [all_registers -cells] { set register_cell($cell) 1 }
+foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0 && (is_macro == 1 || is_memory == 1)"] {
+    set macro_cell($cell) 1
+}
+foreach tile $tiles {
+    set index [string range [get_full_name $tile] 7 end]
+    foreach cell [get_cells [get_full_name $tile]/* -filter "is_hierarchical == 0"] { set level_of($cell) $index }
+}
+set groups {Sequential Combinational Clock Macro}
+set leaves {}
+foreach level {0 1 2 3 4 5 6 7 spine} {
+    foreach group $groups { set count($level,$group) 0 }
+}
+foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0"] {
+    if {[info exists macro_cell($cell)]} {
+        set group Macro
+    } elseif {![info exists drives_data($cell)]} {
+        set group Clock
+    } elseif {[info exists register_cell($cell)]} {
+        set group Sequential
+    } else {
+        set group Combinational
+    }
+    set level [expr {[info exists level_of($cell)] ? $level_of($cell) : "spine"}]
+    lappend leaves $cell $level $group
+    incr count($level,$group)
+}
+array unset clock_pin
+array unset drives_data
+array unset register_cell
+array unset macro_cell
+array unset level_of
+foreach level {0 1 2 3 4 5 6 7} {
+    foreach group {Sequential Combinational Clock} {
+        if {$count($level,$group) != $count(0,$group)} {
+            fail "u_tile_$level has $count($level,$group) cells in $group, u_tile_0 $count(0,$group)"
+        }
+        if {$count($level,$group) == 0} { fail "u_tile_$level has no cells in $group" }
+    }
+    if {$count($level,Macro) != 0} { fail "u_tile_$level holds $count($level,Macro) macros" }
+}
+foreach group $groups {
+    if {$count(spine,$group) == 0} { fail "the spine has no cells in $group" }
+}
+note [format "cells by group, one tile %d registers, %d clock, %d combinational, spine %d, %d, %d and %d macros" \
+          $count(0,Sequential) $count(0,Clock) $count(0,Combinational) \
+          $count(spine,Sequential) $count(spine,Clock) $count(spine,Combinational) $count(spine,Macro)]
+
 # Report each window
 set rows {Sequential Combinational Clock Macro Pad Total}
 foreach window {full idle half} {
@@ -113,10 +173,105 @@ foreach window {full idle half} {
         fail [format "the groups do not add up: %.4f mW of cells against %.4f mW of total less macros" $cells $rest]
     }
     if {$power($window,Macro) <= 0.0} { fail "the Macro group is empty, so the SRAMs are counted as cells" }
+    if {$power($window,Pad) != 0.0} { fail "the Pad group is not empty, and pads have no level group" }
+
+    # Split the groups by level
+    foreach level {0 1 2 3 4 5 6 7 spine} {
+        foreach group $groups { set split($level,$group) 0.0 }
+    }
+    set scene [sta::parse_scene {}]
+    foreach {cell level group} $leaves {
+        set result [sta::instance_power $cell $scene]
+        set total [lindex $result 3]
+        if {[llength $result] != 4 || ![string is double -strict $total]} {
+            fail "no power for [get_full_name $cell]"
+        }
+        set split($level,$group) [expr {$split($level,$group) + $total * 1e3}]
+    }
+    foreach group $groups {
+        set sum 0.0
+        foreach level {0 1 2 3 4 5 6 7 spine} { set sum [expr {$sum + $split($level,$group)}] }
+        if {abs($sum - $power($window,$group)) > 1e-3 * $power($window,Total)} {
+            fail [format "the cells split by level give %.4f mW of %s against %.4f mW in report_power" \
+                      $sum $group $power($window,$group)]
+        }
+        set tiles_sum 0.0
+        foreach level {0 1 2 3 4 5 6 7} { set tiles_sum [expr {$tiles_sum + $split($level,$group)}] }
+        set by_level($window,tile,$group) [expr {$tiles_sum / 8.0}]
+        set by_level($window,tiles,$group) $tiles_sum
+        set by_level($window,spine,$group) $split(spine,$group)
+        set by_level($window,engine,$group) $sum
+    }
+    set tile_totals {}
+    foreach level {0 1 2 3 4 5 6 7} {
+        set tile_total 0.0
+        foreach group $groups { set tile_total [expr {$tile_total + $split($level,$group)}] }
+        lappend tile_totals $tile_total
+    }
+    set tile_totals [lsort -real $tile_totals]
+    set tile_range($window) [list [lindex $tile_totals 0] [lindex $tile_totals end]]
+    foreach level {tile spine} {
+        foreach group {Sequential Combinational Clock} {
+            if {$by_level($window,$level,$group) <= 0.0} { fail "$window: no $group power in the $level" }
+        }
+    }
+    if {$by_level($window,spine,Macro) <= 0.0} { fail "$window: no SRAM power in the spine" }
     set standard($window) $cells
     puts [format "power_ratios: %s standard cells %.3f mW (sequential %.3f, combinational %.3f, clock %.3f), SRAM macros %.3f mW" \
               $window $cells $power($window,Sequential) $power($window,Combinational) $power($window,Clock) $power($window,Macro)]
 }
+
+# Write the groups by level
+set report [open $::env(POWER_GROUPS) w]
+puts $report "Power by level and group at TT (mW), from the bench windows"
+puts $report "engine netlist $::env(POWER_ENGINE)"
+puts $report "tile netlist   $::env(POWER_TILE)"
+if {$::env(POWER_ENGINE_SPEF) ne ""} {
+    puts $report "parasitics     $::env(POWER_ENGINE_SPEF), $::env(POWER_TILE_SPEF) on u_tile_0..7"
+} else {
+    puts $report "parasitics     none, so every figure is an estimate"
+}
+puts $report "SRAM macros    fakeram typical model, so every figure that includes them is an estimate"
+puts $report "tile is the mean of u_tile_0..7, spine the engine's cells outside the tiles"
+if {$::env(POWER_SWAPPED)} { puts $report "bad input, the full-load and idle activities are swapped" }
+puts $report ""
+set heading [format "%-6s %-7s %10s %10s %14s %10s %10s %10s" window level registers clock combinational SRAM cells total]
+puts $report $heading
+foreach window {full idle half} {
+    foreach level {tile tiles spine engine} {
+        set registers $by_level($window,$level,Sequential)
+        set clock_power $by_level($window,$level,Clock)
+        set logic $by_level($window,$level,Combinational)
+        set sram $by_level($window,$level,Macro)
+        set cells [expr {$registers + $clock_power + $logic}]
+        set sram_text none
+        if {$level ni {tile tiles}} { set sram_text [format %.3f $sram] }
+        puts $report [format "%-6s %-7s %10.3f %10.3f %14.3f %10s %10.3f %10.3f" \
+                          $window $level $registers $clock_power $logic $sram_text $cells [expr {$cells + $sram}]]
+    }
+    puts $report [format "%-6s tile totals from %.3f to %.3f mW over u_tile_0..7" $window {*}$tile_range($window)]
+}
+foreach size {128 64} {
+    set sram_count($size) [llength [get_cells -hierarchical * -filter "ref_name == fakeram_256x$size"]]
+}
+puts $report [format "SRAM macros at full rate, stated %.1f mW (%d of 256x128 at 4 mW, %d of 256x64 at 2.5 mW), fakeram model %.3f mW" \
+                  [expr {4.0 * $sram_count(128) + 2.5 * $sram_count(64)}] $sram_count(128) $sram_count(64) $by_level(full,engine,Macro)]
+puts $report ""
+foreach level {tile spine engine} {
+    set cells {}
+    foreach window {full idle half} {
+        set sum 0.0
+        foreach group {Sequential Combinational Clock} { set sum [expr {$sum + $by_level($window,$level,$group)}] }
+        lappend cells $sum
+    }
+    puts $report [format "%-6s cells, idle %.2f%% and half load %.2f%% of full load" \
+                      $level [expr {100.0 * [lindex $cells 1] / [lindex $cells 0]}] [expr {100.0 * [lindex $cells 2] / [lindex $cells 0]}]]
+}
+close $report
+puts "power_ratios: groups by level in $::env(POWER_GROUPS)"
+set report [open $::env(POWER_GROUPS)]
+puts -nonewline [read $report]
+close $report
 
 # Judge the ratios
 set verdict PASS
