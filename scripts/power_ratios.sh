@@ -9,7 +9,7 @@ Usage: scripts/power_ratios.sh [options]
   --engine FILE       engine netlist (default: final netlist if present, else synthesized)
   --tile FILE         tile netlist (default: as for the engine)
   --engine-spef FILE  engine parasitics (default: 6_final.spef beside a final engine netlist)
-  --tile-spef FILE    tile parasitics, read onto every tile instance
+  --tile-spef FILE    tile parasitics, read onto every tile instance (alone: clocks ideal, an estimate)
   --no-spef           leave the parasitics out
   --reuse             take the activity of the last run when its inputs are unchanged
   --bad               swap the full-load and idle windows; the check must fail
@@ -68,8 +68,8 @@ if [ $use_spef = 1 ] && [ -z "$engine_spef$tile_spef" ] && [ "$(basename "$engin
   tile_spef=$(dirname "$tile")/6_final.spef
 fi
 [ $use_spef = 1 ] || { engine_spef=; tile_spef=; }
-if [ -n "$engine_spef$tile_spef" ] && { [ -z "$engine_spef" ] || [ -z "$tile_spef" ]; }; then
-  verdict "give both SPEF files or neither" FAIL
+if [ -n "$engine_spef" ] && [ -z "$tile_spef" ]; then
+  verdict "an engine SPEF needs the tile SPEF too" FAIL
 fi
 
 # Check the inputs and tools
@@ -89,6 +89,9 @@ say "tile   $tile"
 if [ -n "$engine_spef" ]; then
   say "parasitics $engine_spef, $tile_spef on u_tile_0..7"
   estimate=
+elif [ -n "$tile_spef" ]; then
+  say "parasitics $tile_spef on u_tile_0..7 only: the result is an estimate"
+  estimate=" (estimate with tile parasitics only)"
 else
   say "no parasitics: the result is an estimate"
   estimate=" (estimate without parasitics)"

@@ -55,11 +55,18 @@ if {[llength [get_clocks core_clk]] != 1} { fail "no core_clk in $::env(POWER_SD
 # The engine's SPEF stops at the tile pins, so each tile instance takes the tile's own SPEF.
 if {$::env(POWER_ENGINE_SPEF) ne ""} {
     if {![read_spef $::env(POWER_ENGINE_SPEF)]} { fail "cannot read $::env(POWER_ENGINE_SPEF)" }
+}
+if {$::env(POWER_TILE_SPEF) ne ""} {
     for {set tile 0} {$tile < 8} {incr tile} {
         if {![read_spef -path u_tile_$tile $::env(POWER_TILE_SPEF)]} { fail "cannot read $::env(POWER_TILE_SPEF) on u_tile_$tile" }
     }
+}
+if {$::env(POWER_ENGINE_SPEF) ne ""} {
     set_propagated_clock [all_clocks]
     note "parasitics read, clocks propagated"
+} elseif {$::env(POWER_TILE_SPEF) ne ""} {
+    # Keep the clocks ideal, because a synthesized engine has no clock tree to propagate through.
+    puts "power_ratios: tile parasitics only, the engine's wire loads are left out and the clocks are ideal, so the figures are an estimate"
 } else {
     puts "power_ratios: no parasitics, wire loads are left out, so the figures are an estimate"
 }
@@ -228,8 +235,10 @@ puts $report "engine netlist $::env(POWER_ENGINE)"
 puts $report "tile netlist   $::env(POWER_TILE)"
 if {$::env(POWER_ENGINE_SPEF) ne ""} {
     puts $report "parasitics     $::env(POWER_ENGINE_SPEF), $::env(POWER_TILE_SPEF) on u_tile_0..7"
+} elseif {$::env(POWER_TILE_SPEF) ne ""} {
+    puts $report "parasitics     $::env(POWER_TILE_SPEF) on u_tile_0..7 only, clocks ideal, so every figure is an estimate"
 } else {
-    puts $report "parasitics     none, so every figure is an estimate"
+    puts $report "parasitics     none, clocks ideal, so every figure is an estimate"
 }
 puts $report "SRAM macros    fakeram typical model, so every figure that includes them is an estimate"
 puts $report "tile is the mean of u_tile_0..7, spine the engine's cells outside the tiles"
