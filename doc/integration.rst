@@ -95,6 +95,53 @@ routes no signal on those tracks, and its own M7 via stacks stay on the
 other tracks, so you can route over the engine on the reserved M7 tracks
 and on M8 and M9 between the straps.
 
+Workload power
+~~~~~~~~~~~~~~
+
+``make power-check`` runs the sign-off bench's workload on the gate-level
+netlists and reports power at TT with OpenSTA in three windows: full load
+(three streams at their full frame rate), idle (clock running, configuration
+held, no frame) and half load (three streams in alternate bursts). It reads
+the routed netlists with their extracted parasitics once both levels are
+routed, and the synthesized netlists without parasitics until then. The
+check fails when idle or half-load standard-cell power, taken against full
+load, exceeds its limit in the Admiral-SLIC specification (section Power).
+It also writes each window's power by
+level and group into ``build/power/power_groups.rpt``. The groups are those
+of OpenSTA's ``report_power``: registers, clock network (clock gates and the
+tree's buffers and inverters), combinational logic and SRAM macros. The
+split must add up to the groups of ``report_power``, or the check fails.
+
+The table gives the figures of the run record "Tile power by level and
+group", in mW. Every figure in it is an estimate. No routed engine existed
+for that run, so the engine was read from its synthesized netlist, which has
+no clock tree. No parasitics were read, and the SRAM figures come from the
+fakeram typical model (see Estimates). A tile is the mean of the eight
+instances, and the spine is the engine's own cells outside the tiles.
+
+====== ====== ========= ============= ============= =========== ==============
+Window Level  Registers Clock network Combinational SRAM macros Standard cells
+====== ====== ========= ============= ============= =========== ==============
+full   tile   4.80      4.97          3.65          none        13.41
+full   spine  3.59      0.47          1.68          33.89       5.73
+full   engine 41.99     40.19         30.87         33.89       113.05
+idle   tile   0.48      1.26          0.05          none        1.78
+idle   spine  1.27      0.10          0.08          19.96       1.45
+idle   engine 5.12      10.14         0.44          19.96       15.70
+half   tile   2.72      3.12          2.00          none        7.84
+half   spine  2.72      0.36          1.19          33.89       4.26
+half   engine 24.47     25.32         17.21         33.89       66.99
+====== ====== ========= ============= ============= =========== ==============
+
+The engine takes 13.89% of its full-load standard-cell power when idle and
+59.26% at half load. A tile alone takes 13.28% and 58.46%. When idle, most
+of a tile's power is in its clock network, because the tree ahead of the
+clock gates toggles on every cycle. With the tile's extracted parasitics read
+onto the eight instances (``--tile-spef``), a tile takes 14.73 mW at full
+load, 1.89 mW idle and 8.58 mW at half load, which are estimates too. The
+fakeram model gives the SRAMs 33.9 mW at full load, below the 47 mW taken for
+them in Estimates.
+
 Estimates
 ---------
 
