@@ -9,7 +9,7 @@ Usage: scripts/power_ratios.sh [options]
   --engine FILE       engine netlist (default: final netlist if present, else synthesized)
   --tile FILE         tile netlist (default: as for the engine)
   --engine-spef FILE  engine parasitics (default: 6_final.spef beside a final engine netlist)
-  --tile-spef FILE    tile parasitics, read onto every tile instance
+  --tile-spef FILE    tile parasitics, read onto every tile instance (alone: clocks ideal, an estimate)
   --no-spef           leave the parasitics out
   --reuse             take the activity of the last run when its inputs are unchanged
   --bad               swap the full-load and idle windows; the check must fail
@@ -68,8 +68,8 @@ if [ $use_spef = 1 ] && [ -z "$engine_spef$tile_spef" ] && [ "$(basename "$engin
   tile_spef=$(dirname "$tile")/6_final.spef
 fi
 [ $use_spef = 1 ] || { engine_spef=; tile_spef=; }
-if [ -n "$engine_spef$tile_spef" ] && { [ -z "$engine_spef" ] || [ -z "$tile_spef" ]; }; then
-  verdict "give both SPEF files or neither" FAIL
+if [ -n "$engine_spef" ] && [ -z "$tile_spef" ]; then
+  verdict "an engine SPEF needs the tile SPEF too" FAIL
 fi
 
 # Check the inputs and tools
@@ -89,6 +89,9 @@ say "tile   $tile"
 if [ -n "$engine_spef" ]; then
   say "parasitics $engine_spef, $tile_spef on u_tile_0..7"
   estimate=
+elif [ -n "$tile_spef" ]; then
+  say "parasitics $tile_spef on u_tile_0..7 only: the result is an estimate"
+  estimate=" (estimate with tile parasitics only)"
 else
   say "no parasitics: the result is an estimate"
   estimate=" (estimate without parasitics)"
@@ -174,11 +177,15 @@ fi
 # Report power at TT
 say "reporting power in OpenSTA"
 step=$SECONDS
+groups=$work/power_groups.rpt
+[ $bad = 1 ] && groups=$work/power_groups_bad.rpt
+rm -f $groups
 POWER_ENGINE=$engine POWER_TILE=$tile POWER_ENGINE_SPEF=$engine_spef POWER_TILE_SPEF=$tile_spef POWER_SDC=$sdc \
   POWER_SCOPE=bench/slic_engine_tb/dut POWER_SAIF_FULL=$full_saif POWER_SAIF_IDLE=$idle_saif \
-  POWER_SAIF_HALF=$activity/half.saif \
+  POWER_SAIF_HALF=$activity/half.saif POWER_SWAPPED=$bad POWER_GROUPS=$groups \
   sta -no_init -no_splash -exit scripts/power_ratios.tcl 2>&1 | tee $work/sta.log | grep --line-buffered -v "^Warning"
 status=${PIPESTATUS[0]}
 say "OpenSTA took $((SECONDS - step)) s, $((SECONDS - start)) s in all"
 [ $status = 0 ] && grep -qx "ratios: PASS" $work/sta.log || verdict "ratios out of limits or not measured$estimate, see $work/sta.log" FAIL
-verdict "idle and half load within their limits$estimate" PASS
+[ -s $groups ] || verdict "no groups by level in $groups" FAIL
+verdict "idle and half load within their limits$estimate, groups by level in $groups" PASS
