@@ -333,27 +333,6 @@ set spine_clock $center
 # An SRAM behind a clock gate gets a copy of that gate beside its clock pin instead of a buffer, and
 # the copy is hung on the free clock's tree. The gate stands among the registers that it clocks, and
 # its own small tree left the label buffer's SRAMs about 300 ps after their aim (run 6).
-proc tree_nets {root} {
-    set nets {}
-    set queue [list $root]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        lappend nets $net
-        foreach term [$net getITerms] {
-            if {![$term isInputSignal]} {
-                continue
-            }
-            set inst [$term getInst]
-            if {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^clk_(tiles|trunk|column)} [$inst getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend queue $output
-                }
-            }
-        }
-    }
-    return $nets
-}
 
 estimate_parasitics -placement
 set reach [ord::microns_to_dbu 120]
@@ -585,6 +564,89 @@ proc clock_reach {limit_um} {
     utl::info FLW 68 "Clock reach: $lines groups fed through $buffers buffers at most $limit_um um apart."
 }
 clock_reach 70
+
+# 4b. Clock net span
+# On the global routes of run 9 one net of the register tree, 17 buffer inputs within 70 um of
+# their driver, had 227.7 ps of wire delay to its last sink and put 260 of the 715 latest
+# registers late (placement estimate 102 ps, runs/engine_grt_9.rst). At about 20 ohm/um on M4
+# and M5 a net's wire delay grows with the square of its span, so every clock net whose driver
+# and sinks span more than the limit (half perimeter) is cut in two along its longer side, each
+# half behind a buffer at its centre, until every net fits.
+proc clock_span {limit_um} {
+    set block [ord::get_db_block]
+    set limit [ord::microns_to_dbu $limit_um]
+    set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+    set queue {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && ![regexp {^clk_(trunk|tiles|column|tile_)} [$net getName]]} {
+            lappend queue $net
+        }
+    }
+    set buffers 0
+    set split 0
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set driver ""
+        set sinks {}
+        foreach term [$net getITerms] {
+            set box [$term getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $term]
+            if {[$term isOutputSignal]} {
+                set driver $point
+            } elseif {[$term isInputSignal]} {
+                lappend sinks $point
+            }
+        }
+        if {$driver eq "" || [llength $sinks] < 3} {
+            continue
+        }
+        set xs [lmap point [concat [list $driver] $sinks] {lindex $point 0}]
+        set ys [lmap point [concat [list $driver] $sinks] {lindex $point 1}]
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= $limit} {
+            continue
+        }
+
+        # Halve the sinks at the median of their longer side
+        set xs [lmap point $sinks {lindex $point 0}]
+        set ys [lmap point $sinks {lindex $point 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set sorted [lsort -integer -index $axis $sinks]
+        set half [expr {[llength $sorted] / 2}]
+        foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+            if {[llength $group] < 2} {
+                continue
+            }
+            set x 0
+            set y 0
+            foreach point $group {
+                incr x [lindex $point 0]
+                incr y [lindex $point 1]
+            }
+            while {[$block findNet "clk_span_$buffers"] ne "NULL"} {
+                incr buffers
+            }
+            set name "clk_span_$buffers"
+            set buffer [odb::dbInst_create $block $master ${name}_buf]
+            set output [odb::dbNet_create $block $name]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $buffer setPlacementStatus PLACED
+            foreach point $group {
+                set term [lindex $point 2]
+                $term disconnect
+                $term connect $output
+            }
+            lappend queue $output
+            incr buffers
+        }
+        incr split
+    }
+    utl::info FLW 69 "Clock span: $split nets over $limit_um um cut, $buffers buffers."
+}
+clock_span 60
 detailed_placement
 estimate_parasitics -placement
 
@@ -703,56 +765,6 @@ utl::info FLW 67 [format "Delayed %d early registers by %d stages; registers %.1
 # about the lead below ahead of the balance target, and the balance leaves it alone
 # (rebalance::early_registers). Its paths to the registers it resets lose that lead from their
 # hold slack, which the hold repair below restores where the reset's buffer tree is short.
-proc early_clock {root target lead window} {
-    set block [ord::get_db_block]
-    set aim [expr {$target - $lead}]
-    set candidates {}
-    foreach net [tree_nets $root] {
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} {
-                set arrival [rebalance::arrival [rebalance::pin_of $term]]
-                if {$arrival ne "" && abs($arrival + 10.0 - $aim) <= $window} {
-                    lappend candidates [list $net [$term getInst] $arrival]
-                }
-            }
-        }
-    }
-    set moved 0
-    foreach inst [$block getInsts] {
-        if {![rebalance::is_early $inst]} {
-            continue
-        }
-        if {![llength $candidates]} {
-            utl::error FLW 101 [format "No clock net within %.0f ps of %.1f ps for %s" $window $aim [$inst getName]]
-        }
-        lassign [$inst getLocation] x y
-        set best {}
-        set best_distance 1e18
-        foreach entry $candidates {
-            lassign [[lindex $entry 1] getLocation] driver_x driver_y
-            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-            if {$distance < $best_distance} {
-                set best $entry
-                set best_distance $distance
-            }
-        }
-        lassign $best net driver arrival
-        set term [$inst findITerm CLK]
-        $term disconnect
-        $term connect $net
-        # Farther than 20 um from the net's driver, the register moves beside it, so that the net's
-        # wire and its other sinks stay as they are; detailed placement legalizes it.
-        if {$best_distance > [ord::microns_to_dbu 20]} {
-            lassign [$driver getLocation] driver_x driver_y
-            $inst setLocation $driver_x [expr {$driver_y + [ord::microns_to_dbu 2.16]}]
-            $inst setPlacementStatus PLACED
-        }
-        incr moved
-        utl::info FLW 100 [format "Early clock: %s on %s (driver at %.1f ps, %.1f um away)." \
-            [$inst getName] [$net getName] $arrival [ord::dbu_to_microns $best_distance]]
-    }
-    return $moved
-}
 set early_lead 200.0
 early_clock $spine_clock $balance_target $early_lead 25.0
 estimate_parasitics -placement

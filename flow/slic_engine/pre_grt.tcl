@@ -44,6 +44,17 @@ proc ::repair_timing_helper { args } {
   rebalance_clock 1 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L stop
   rename hold_chains {}
   rename hold_chains_later hold_chains
+
+  # Hang the reset register ahead of the new target again
+  # The balance leaves it where the tree step put it, while the rest of the tree moves later on
+  # the global routes: in run 9 it ended 376 ps ahead of a register it resets at the fast corner
+  # and missed hold by 132 ps after routing (runs/engine_grt_9.rst).
+  global_route -start_incremental
+  early_clock [[ord::get_db_block] findNet clk_trunk_4] [rebalance_target 95] 200.0 25.0
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+
   rebalance_clock 3 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L through
 
   # Estimate from placement once first: after the edits above, repair_timing otherwise stops with

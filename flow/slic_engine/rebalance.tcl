@@ -175,7 +175,8 @@ proc rebalance::place {net targets memo_name applied tolerance} {
         }
         set own [expr {[need $output $targets memo] - $applied}]
         set stages 0
-        if {$own > $tolerance} {
+        # A subtree with no balanced sink (only the early-clocked register) keeps need's sentinel
+        if {$own > $tolerance && $own < 1e8} {
             set stages [expr {int(($own - $tolerance / 2.0) / $step)}]
         }
         if {$stages > 0} {
@@ -445,4 +446,80 @@ proc rebalance_clock {rounds percentile tile_insertion sram_lead hold_margin hol
     estimate_parasitics -global_routing
     utl::info FLW 97 [format "Rebalance: %d delay buffers; after hold chains setup %.1f ps, hold %.1f ps." \
         $total [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+
+# The register tree's nets below a root, through buffers only (no gate, no tile trunk)
+proc tree_nets {root} {
+    set nets {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        lappend nets $net
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[string match BUF* [[$inst getMaster] getName]] && ![regexp {^clk_(tiles|trunk|column)} [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+# Hang each early register (rebalance::early_registers) on the register tree's net nearest to it
+# whose driver arrives about the lead ahead of the target (post_cts.tcl, section 7)
+proc early_clock {root target lead window} {
+    set block [ord::get_db_block]
+    set aim [expr {$target - $lead}]
+    set candidates {}
+    foreach net [tree_nets $root] {
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set arrival [rebalance::arrival [rebalance::pin_of $term]]
+                if {$arrival ne "" && abs($arrival + 10.0 - $aim) <= $window} {
+                    lappend candidates [list $net [$term getInst] $arrival]
+                }
+            }
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![rebalance::is_early $inst]} {
+            continue
+        }
+        if {![llength $candidates]} {
+            utl::error FLW 101 [format "No clock net within %.0f ps of %.1f ps for %s" $window $aim [$inst getName]]
+        }
+        lassign [$inst getLocation] x y
+        set best {}
+        set best_distance 1e18
+        foreach entry $candidates {
+            lassign [[lindex $entry 1] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $entry
+                set best_distance $distance
+            }
+        }
+        lassign $best net driver arrival
+        set term [$inst findITerm CLK]
+        $term disconnect
+        $term connect $net
+        # Farther than 20 um from the net's driver, the register moves beside it, so that the net's
+        # wire and its other sinks stay as they are; detailed placement legalizes it.
+        if {$best_distance > [ord::microns_to_dbu 20]} {
+            lassign [$driver getLocation] driver_x driver_y
+            $inst setLocation $driver_x [expr {$driver_y + [ord::microns_to_dbu 2.16]}]
+            $inst setPlacementStatus PLACED
+        }
+        incr moved
+        utl::info FLW 100 [format "Early clock: %s on %s (driver at %.1f ps, %.1f um away)." \
+            [$inst getName] [$net getName] $arrival [ord::dbu_to_microns $best_distance]]
+    }
+    return $moved
 }
