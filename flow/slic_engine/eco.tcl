@@ -103,6 +103,19 @@ check_placement -verbose
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
+# Give every net that shares a cell's name a name of its own
+# Earlier steps named each hold chain's nets after its buffers. In Verilog a net and a cell of one
+# module share one name space, so the final netlist did not read back and the SPEF left those
+# 4,894 nets without parasitics (run 9).
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+utl::info FLW 84 "Renamed $renamed nets that shared a cell's name."
+
 # Fill again and write the database for the final report
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose

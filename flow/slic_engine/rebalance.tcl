@@ -321,7 +321,8 @@ proc hold_chains {margin fast_step slow_step master_name} {
         }
         for {set stage 0} {$stage < $stages} {incr stage} {
             set buffer [odb::dbInst_create $block $master "hold_chain_${rebalance::chain_count}_$stage"]
-            set output [odb::dbNet_create $block "hold_chain_${rebalance::chain_count}_$stage"]
+            # A net may not share its cell's name: the Verilog and SPEF writers then clash
+            set output [odb::dbNet_create $block "hold_chain_${rebalance::chain_count}_${stage}_net"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output
             $buffer setLocation $x $y
