@@ -96,12 +96,14 @@ print-engine-synth:
 # Views
 .PHONY: image-tile image-engine view-tile view-engine
 IMAGE_STAGE ?= 3_place
+IMAGE_VARIANT ?= base
 # The picture is cut to 32 colours so that it stays small enough to keep with a run record.
 image-tile image-engine: image-%:
 	QT_QPA_PLATFORM=offscreen $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slic_$*/config.mk run \
-		RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=$(IMAGE_STAGE)
-	convert build/flow/reports/asap7/slic_$*/base/images/slic_$*_$(IMAGE_STAGE).png -colors 32 \
-		build/flow/reports/asap7/slic_$*/base/images/slic_$*_$(IMAGE_STAGE).png
+		RUN_SCRIPT=$(CURDIR)/flow/scripts/image.tcl RUN_LOG_NAME_STEM=image IMAGE_STAGE=$(IMAGE_STAGE) \
+		FLOW_VARIANT=$(IMAGE_VARIANT)
+	convert build/flow/reports/asap7/slic_$*/$(IMAGE_VARIANT)/images/slic_$*_$(IMAGE_STAGE).png -colors 32 \
+		build/flow/reports/asap7/slic_$*/$(IMAGE_VARIANT)/images/slic_$*_$(IMAGE_STAGE).png
 
 view-tile view-engine: view-%:
 	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slic_$*/config.mk gui_3_place.odb

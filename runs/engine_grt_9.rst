@@ -71,3 +71,46 @@ of its span, so the fix is a bound on every clock net's span, not on the
 distance to the driver: the tree step now halves every clock net whose
 driver and sinks span more than 60 um (half perimeter), each half behind a
 buffer at its centre, until every net fits (run 10).
+
+Detailed routing and the first sign-off
+---------------------------------------
+
+At 12 threads detailed routing took 2,502 s (run 3 at 8 threads: 6,612
+s) and left 3 violations after 25 rounds; the final report 405 s. The
+final report gave setup -117.2 ps (slow corner, ``u_io.u_pixel.pix_data[46]``
+to tile 3's input) and hold -132.1 ps (fast corner, from the reset
+register to ``u_core.u_loader.row[5]``).
+
+The hold miss is the early clock's: the balance leaves the reset register
+where the tree step put it, while the rest of the tree moved later on the
+global routes, so at the fast corner the register was clocked at 360.8 ps
+and the register it resets at 736.7 ps, 376 ps apart where the plan had
+about 130. The global-route step now hangs it ahead of the new target
+again between its two balances (f06aad3).
+
+A sign-off run on this database (stopped after its timing checks to free
+the cores for the ECO) failed ``parasitics`` on 4,894 nets and could not
+read the final netlist (``rtl``, ``equiv``, ``ir``, ``structure`` and
+``gatesim``)::
+
+    fail SS: 4894 of 69342 loaded nets have no or partial parasitics (unrouted or open?): hold_chain_0_0, ...
+    error run: yosys exited with 1: .../final.v:240563: ERROR: Failed to detect width for identifier \hold_chain_686_1!
+
+The hold chains named each net after its buffer, and a Verilog module has
+one name space for nets and cells, so the netlist did not read back and
+the SPEF writer's names did not match. The chains now name their nets
+apart, and the engine's ECO renames every net that shares a cell's name
+(the 4,894 nets of this database). Its timing checks, read with those
+nets unannotated:
+
+=================== ============================================ =========
+Check               Worst                                        Endpoints
+=================== ============================================ =========
+setup, func, SS     -117.2 ps, pixel data to tile 3's input      193
+hold, func, FF      -151.8 ps, reset register to loader row      363
+hold, func, TT      -96.4 ps, the same                           84
+slew, func, SS      0.6485 ns at two register-tree leaf buffers  50 pins
+=================== ============================================ =========
+
+Passed: lock, size, placement, design, grid, bench, coverage, macros,
+corners and lvs. Not run: drc, routing, clocks and the checks after them.
