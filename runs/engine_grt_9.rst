@@ -114,3 +114,70 @@ slew, func, SS      0.6485 ns at two register-tree leaf buffers  50 pins
 
 Passed: lock, size, placement, design, grid, bench, coverage, macros,
 corners and lvs. Not run: drc, routing, clocks and the checks after them.
+
+The ECO
+-------
+
+The engine's ECO stage (flow/slic_engine/eco.tcl) ran on this database
+for the first time to the end, in 1,943 s, and its final report in 404 s::
+
+    [INFO FLW-0080] Routed: setup -117.2 ps, hold -151.8 ps.
+    [INFO FLW-0070] SLVT round 1: 193 endpoints under 5.0 ps, 645 cells swapped.
+    [INFO FLW-0070] SLVT round 2: 36 endpoints under 5.0 ps, 42 cells swapped.
+    [INFO FLW-0070] SLVT round 3: 21 endpoints under 5.0 ps, 0 cells swapped.
+    [INFO FLW-0083] After the SLVT swap: setup -126.3 ps, hold -151.8 ps.
+    [INFO FLW-0081] Upsized 642 drivers of nets over 290.0 ps of slew.
+    [INFO FLW-0092] Hold chains: 679 endpoints, 975 buffers; 14 endpoints left for lack of setup slack.
+    [INFO FLW-0082] 8910 nets to route again.
+    [INFO FLW-0084] Renamed 5052 nets that shared a cell's name.
+
+The ECO read the routed database's own SPEF, whose hold-chain names did not
+match (see above), so its timing left those nets unannotated. The SLVT swap
+made the worst setup slack 9.1 ps worse, which was not traced. Detailed
+routing of the touched nets left 3 violations.
+
+============================= ============== ==============
+Final report                  Routed         After the ECO
+============================= ============== ==============
+setup, worst                  -117.2 ps      -101.7 ps
+setup, total                  -3,838 ps      -1,728 ps
+hold, worst                   -132.1 ps      -111.1 ps
+routing violations            3              3
+============================= ============== ==============
+
+After the ECO the worst setup path runs from the sequencer's run register
+to a label buffer gate's enable (``u_io.u_label.g_tile[4].u_gate``), and
+the worst hold path is still the reset register's (to
+``u_core.g_tile[6].u_request_queue.count[2]``, fast corner).
+
+Run 10 at global route
+----------------------
+
+Run 10 is run 9 with the clock span rule (every clock net halved until
+driver and sinks span at most 60 um, 108 nets cut with 202 buffers), the
+rebalance guarded against a subtree with no balanced sink, and the reset
+register hung again ahead of the new target between the global-route
+balances. Its first try without the guard grew to 47 GB in the
+global-route balance and was stopped: the subtree that held only the reset
+register kept the 1e9 sentinel of its need, and the balance began to put
+that many delay buffers in front of it.
+
+================================= ================= =================
+Point                             Run 9             Run 10
+================================= ================= =================
+registers after the tree          709.4 to 849.9 ps 783.3 to 876.4 ps
+hold buffers after the tree       1,431             172
+registers on the global routes    751.5 to 1,094 ps 820.9 to 1,049 ps
+before the rebalance (setup/hold) -335.2 / -244.5   -282.9 / -137.7
+after repair and chains           -99.7 / -168.7    -127.0 / -59.0
+================================= ================= =================
+
+Run 10 was not routed in this session. A probe of run 10's tree routed
+globally with the clock held to M5 to M7 (the layers were honoured: the
+upper nets' guides lie on M5 and M6 with M1 to M4 only at the pins) spread
+the registers from 718.8 to 1,035.6 ps (95% at 978.2 ps), no better than
+the stock M4 to M7, so the clock's layers are not the cause. The guides of
+the tile trunk's centre net (``clk_tiles_0``, 67 um from the driver to
+each branch) wander 60 um north through the congested spine centre and
+back, which gives it 81 ps of wire delay on the global routes; where the
+router detours clock nets through congestion is the next thing to trace.
