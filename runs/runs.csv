@@ -35,3 +35,7 @@ engine_cts_6,2026-12-23,123b4c1 (RTL 60cbee2),slic_engine (tile views after the 
 engine_cts_7,2026-12-23,3fcab85 (RTL 60cbee2),slic_engine (routed tile's views),clock tree (setup +0.039 ps; 87 hold buffers),0.039,n/a,-44.6,n/a,n/a,n/a,n/a
 engine_grt_7,2026-12-23,3fcab85 (RTL 60cbee2),slic_engine (routed tile's views),global route (stopped in setup repair after 1420 moves; not routed),-171.7,-14228.7,-155.3,0,n/a,n/a,n/a
 engine_grt_8,2026-12-23,ceda811 (RTL 60cbee2),slic_engine (routed tile's views),global route (stopped in setup repair after 2586 moves; not routed),-296.6,-11055.7,-130.9,0,n/a,n/a,n/a
+engine_grt_9 (global route),2026-12-23,281765c,slic_engine (routed tile's views),global route (bounded setup repair),-99.7,n/a,-168.7,0,n/a,n/a,n/a
+engine_grt_9 (routed),2026-12-23,281765c,slic_engine (routed tile's views),GDS (timing checks of sign-off only),-117.2,-3838.0,-132.1,0,3,91063.6,77250
+engine_eco_9,2026-12-24,3dd7203 with the naming fix of the next commit,slic_engine (routed tile's views),ECO to GDS and sign-off,-101.7,-1728.4,-111.1,0,3,91155.3,78225
+engine_grt_10,2026-12-24,f06aad3,slic_engine (routed tile's views),global route (not routed),-127.0,n/a,-59.0,0,n/a,n/a,n/a

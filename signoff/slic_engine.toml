@@ -39,6 +39,19 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
 
+# Scan data into the tiles in functional mode
+# Each chain enters its tile first, so a scan port drives a tile's scan_in pin directly. The
+# functional constraints leave scan input setup untimed, which makes the port asynchronous here,
+# and the tile's inside is not searched. Inside the tile the pin reaches only a scan flop's SI,
+# whose SE is scan_en, held at 0 in this mode; the shift mode times these paths and make
+# scan-check shifts every chain.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "scan data reaches the tile's scan flops only through SI with scan_en high, which the functional mode holds low"
+
 # Outputs that the RTL fixes (interface of the spine's AXI and status ports)
 [[allow]]
 what = "constant_output"
