@@ -150,6 +150,36 @@ to a label buffer gate's enable (``u_io.u_label.g_tile[4].u_gate``), and
 the worst hold path is still the reset register's (to
 ``u_core.g_tile[6].u_request_queue.count[2]``, fast corner).
 
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/slic_engine.toml -j 12`` on the ECO's database
+(the configuration of c29d770; the crossing entry below was added
+afterwards):
+
+============ ====== ==========================================================
+Check        Result Figure
+============ ====== ==========================================================
+equiv        pass   every compared output equal (scan_en = 0); its pending
+                    row is removed, since each chain now enters its tile first
+slack        open   setup -101.7 ps at SS (113 endpoints), hold -127.8 ps at
+                    FF (167 endpoints), from the reset register
+electrical   open   slew: 50 pins over at SS, worst 0.6546 ns at the leaf
+                    buffer ``clkbuf_leaf_52_clk_regs``
+clocks       open   port-register skew 177.2 ps at SS (6 of 732 over, the
+                    reset port register at 982 ps against a mean of 805 ps),
+                    clock slew 68.8 ps at TT (2 pins)
+ir           open   VDD 2.25% (pass), VSS 2.87% at ``clkbuf_2_0_0_clk_regs``
+routing      open   3 M4 spacing violations at SRAM ``read_data[0]`` pins
+crossings    fail   8 scan ports into tile scan inputs unlisted in functional
+                    mode; now a static crossing with its reason, which passes
+                    (``--only crossings``)
+============ ====== ==========================================================
+
+Passed as well: lock, size, placement, structure, bench, grid, design,
+coverage, macros, parasitics, corners, power, gatesim, lvs, exceptions,
+constrained and sdc. The remaining checks are given in signoff/pending.
+
 Run 10 at global route
 ----------------------
 

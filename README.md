@@ -7,7 +7,7 @@ of a 16-pixel grid and moves each center to the mean of its pixels, for up to
 OpenROAD-flow-scripts as eight copies of one tile (`slic_tile`) around a
 spine (`slic_engine`) that holds the top logic and 14 SRAMs.
 
-![The engine, routed (runs/engine_route_2.rst, two gate levels)](runs/engine_route_2.png)
+![The engine after its ECO (runs/engine_grt_9.rst, run 9)](runs/engine_eco_9.png)
 
 The specification is doc/spec.rst, the ports, packets and DRAM formats are in
 doc/interface.rst, and the review findings with their tests are in
@@ -16,39 +16,37 @@ doc/integration.rst. Run records are in runs/.
 
 ## Status
 
-The design is not signed off. The tile is rebuilt on the RTL of one gate
-level and signed off again: SIGNOFF PASS (runs/tile_route_3.rst, flow of 8a4803c).
-The engine's last routed build (runs/engine_route_3.rst, RTL of ca11ccd,
-two gate levels) misses hold, setup on a scan input, slew, clock slew,
-port-register skew, IR drop, DRC at the north edge and the equivalence
-checks, each a row of signoff/pending. The engine has not been routed with
-the changes since.
+The design is not signed off, and release 1.0 has not been made. The tile
+is signed off (SIGNOFF PASS), rebuilt from an empty build folder in this
+form twice with the same figures (runs/tile_route_3.rst, flow of 8a4803c).
+The engine of one gate level has now been routed and taken through its ECO
+stage (run 9, runs/engine_grt_9.rst, flow of 3dd7203 with the net-naming
+fix of the commit after it): setup misses by 101.7 ps and hold by 111.1 ps
+in the flow's final report, with 3 routing violations left. Its sign-off
+run is recorded in the same file and in signoff/pending.
 
-Since that build the clocks are gated at one level (60cbee2): no clock gate
-drives another, the run condition is registered a cycle early with its
-reset term taken from the reset port register, and the tile's root
-condition is part of every tile gate's enable. The routed tile's insertion
-fell from 391 to 437 ps to 281 to 321 ps.
+Since the one-level gating (60cbee2) the engine's tree step finishes the
+tree itself: wide clock nets get larger drivers or are split, each tile pin
+gets a buffer, far sinks are fed through lines of buffers, and every branch
+is balanced to one target, the 95th percentile of the register arrivals.
+The spine's reset register, which drives the synchronous resets and gate
+enables of the whole spine, is clocked about 200 ps ahead of that target
+(doc/spec.rst, Clock trees). On the global routes the clock came out later
+and wider than on the placement estimates (run 9: registers 751 to 1,094
+ps against 709 to 850 ps), so the global-route step balances again and
+adds hold chains, and its setup repair is bounded to the worst 10% of the
+violating endpoints.
 
-The engine's tree step now finishes the tree itself (runs/engine_cts_7.rst).
-The tree builder had left each clock gate's branch balanced on its own but
-the gates 620 to 811 ps apart. The step gives wide clock nets larger
-drivers or splits them, puts a buffer beside each tile pin, and balances
-every branch to one target on placement estimates. In run 7 that left
-setup met after the tree (+0.039 ps) with 87 hold buffers, and the
-registers' 5% to 95% within 703 to 735 ps. On the global routes, though, a
-few long upper clock nets came out up to 112 ps slower than estimated and
-the registers spread from 731 to 1,079 ps again, so the rebalance, hold
-chains and setup repair that follow left setup 171.7 ps short, and the run
-was stopped before detailed routing. Run 8 (runs/engine_grt_8.rst) feeds
-far clock sinks through lines of buffers at most 70 um apart: the
-registers then spread from 756 to 1,026 ps on the global routes, and setup
-still missed by 296.6 ps when its repair was stopped. Two causes are left
-for the next run. The upper nets of the register tree are slow on the
-routes because of their total wire (one net of 17 sinks: 102 ps estimated,
-261 ps routed), which the distance rule does not catch. And the spine's
-reset register, clocked in that late subtree, reaches the gates' enables
-and synchronous resets of the whole spine through about 740 ps of buffers.
+Run 9 traced the late registers on the global routes to one net of the
+register tree whose 17 sinks lay within 70 um of its driver but whose wire
+took 227.7 ps. Run 10 halves every clock net that spans more than 60 um
+and hangs the reset register ahead of the target again at global route:
+after the tree it needed 172 hold buffers (run 9: 1,431), and after the
+global-route balance, chains and setup repair it stood at setup -127.0 ps
+and hold -59.0 ps (run 9: -99.7 ps and -168.7 ps). Run 10 has not been
+routed. Clock nets still detour through the congested spine centre on the
+global routes (the tile trunk's centre net: 81 ps of wire for 67 um), which
+is the next cause to trace.
 
 RTL freeze is declared (doc/spec.rst, RTL freeze) at 7d58917, with two
 changes after it, each with its reason: ca11ccd and 60cbee2. The frozen
@@ -68,68 +66,57 @@ Figures name the run that made them. "Open" means not measured yet.
 |---|---|---|---|
 | Throughput, three streams | at least 4.15 Gpixel/s | 4.508 | sign-off bench `workload`, 838727c |
 | Half-load window rate | tiles busy half the time | 2.250 Gpixel/s, 50.0% of peak (full-load window 99.8%) | sign-off bench `workload`, 838727c |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (27 checks pass, the rest not applicable); setup +9.6 ps, hold +6.4 ps | runs/tile_route_3.rst |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass, the rest not applicable); setup +9.6 ps, hold +6.4 ps; repeated from an empty build folder with the same figures | runs/tile_route_3.rst; `signoff run signoff/slic_tile.toml` at 281765c (tile flow of 8a4803c) |
 | Tile insertion, clock pin to registers | at most 260 ps (plan) | 281.2 / 298.3 / 320.6 ps min / mean / max, skew 39.4 ps (miss of the plan's target) | `make block-metrics-tile`, runs/tile_route_3.rst |
 | Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
-| Engine tree step | hold fixed at the skew | run 7: 87 hold buffers, 12 min 4 s, setup +0.039 ps; registers 5% to 95% within 703 to 735 ps (692 to 786 ps in all) on placement estimates | runs/engine_cts_7.rst, 3fcab85 |
-| Engine global route | no overflow, timing nearly met | run 8: 0 overflows in 24 min 31 s; registers 756 to 1,026 ps; setup -296.6 ps after 2,586 setup moves (stopped), hold -130.9 ps after 2,537 hold-chain buffers; not routed. Run 7: 0 overflows in 23 min; registers 731 to 1,079 ps on the global routes; setup -171.7 ps and hold -155.3 ps after the rebalance, 6,557 hold-chain buffers and 1,420 setup moves; stopped, not routed | runs/engine_grt_8.rst, ceda811; runs/engine_cts_7.rst, 3fcab85 |
-| Engine detailed routing and GDS | routed | routed to GDS with two gate levels, 3 M4 spacing violations; setup -104.6 ps, hold -223.0 ps | runs/engine_route_3.rst, ca11ccd |
-| Engine sign-off | SIGNOFF PASS | not passed: equiv, rtl, electrical, slack, clocks, ir, routing and drc fail on that build | runs/engine_route_3.rst |
+| Engine tree step | hold fixed at the skew | run 9: 1,431 hold buffers, 411 s, setup -23.0 ps, registers 709 to 850 ps (5% to 95% within 712 to 743 ps) on placement estimates. Run 10 (span rule): 172 hold buffers, setup -28.7 ps, registers 783 to 876 ps | runs/engine_grt_9.rst, 281765c and f06aad3 |
+| Engine global route | no overflow, timing nearly met | run 9: 0 overflows, 2,803 s in all; registers 751 to 1,094 ps; setup -99.7 ps, hold -168.7 ps after the balance, chains and the bounded setup repair (514 s). Run 10: registers 821 to 1,049 ps; setup -127.0 ps, hold -59.0 ps, 2,681 s | runs/engine_grt_9.rst |
+| Engine detailed routing and GDS | routed | run 9: routed to GDS in 2,502 s at 12 threads, 3 violations; after the ECO setup -101.7 ps (total -1,728 ps), hold -111.1 ps, 3 violations | runs/engine_grt_9.rst, 3dd7203 |
+| Engine sign-off | SIGNOFF PASS | not passed on run 9's ECO: slack, electrical, clocks, ir and routing stay open (signoff/pending); equiv now passes, and crossings passes with the scan entry added after the run | runs/engine_grt_9.rst, c29d770 |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
-| SLVT share | at most 28% of cells | 8.4% tile (one gate level, routed); engine 3.9% (one gate level, after run 8's tree step, not final) | `make block-metrics-tile`, runs/tile_route_3.rst; `scripts/block_metrics.sh engine <4_cts.odb>`, ceda811 |
-| Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, one gate level, after run 8's tree step) | as above |
+| SLVT share | at most 28% of cells | 8.4% tile; engine 5.4% (run 9 after its ECO) | `make block-metrics-tile`, runs/tile_route_3.rst; `make block-metrics-engine`, run 9 ECO |
+| Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, run 9 after its ECO) | as above |
 | Idle power | at most 15% of full load | 13.89% estimate on one gate level (engine synthesized, routed tile, no parasitics, TT); 11.19% on the final netlists of two gate levels | `scripts/power_ratios.sh --engine <synthesized engine> --tile <routed tile> --no-spef`, 3fcab85; `make power-check`, ca11ccd |
 | Half-load power | at most 60% of full load | 59.26% estimate on one gate level (as above; full load 113.0 mW of standard cells); 57.98% on the final netlists of two gate levels | as above |
-| Static IR drop | 0.6% tile, 2.4% engine | 0.397% VDD, 0.365% VSS tile; engine 3.31% VDD, 2.86% VSS on the old grid (miss; not measured on the denser M8) | runs/tile_route_3.rst; runs/engine_route_2.rst |
+| Static IR drop | 0.6% tile, 2.4% engine | 0.397% VDD, 0.365% VSS tile; engine 2.25% VDD (pass), 2.87% VSS (miss) on run 9's ECO | runs/tile_route_3.rst; runs/engine_grt_9.rst |
 | Coverage, lines and branches | 90% | tile 100% and 100%, engine 99.9% and 99.5% | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
 | Mutants caught | 85% of 30, 70% of 20 | engine 28 of 30 and 18 of 20, tile 29 of 30 and 17 of 20; engine survivors 16 and 20 and tile survivors 21 and 103 are argued in the run record "Engine and tile mutants, draw at d2ba92f" | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
 
 ## Open items
 
-- Engine timing. On the global routes a few upper clock nets of the
-  register tree are up to 160 ps slower than estimated, and every register
-  below them with them (runs/engine_grt_8.rst). The lines of buffers for far
-  sinks removed the long single wires but not the nets whose total wire is
-  long; those need splitting by total wire. The spine's reset register
-  launches paths of about 740 ps to the whole spine and needs an early
-  clock or a split fanout. The global-route setup repair's cap of 1,500
-  moves did not stop it. The update unit's dividers
-  and the accumulator's lane 0 write gate stay above the balance target
-  (their branches are deeper), and the status port's ``sent_ready``
-  register missed hold by 78.7 ps after run 8's tree, being clocked late
-  against the port budget's mean.
-- Every engine row of signoff/pending still carries the routed figures of
-  runs/engine_route_3.rst; none of the fixes since has been routed.
+- Engine timing. After run 9's ECO, setup misses by 101.7 ps (the
+  sequencer's run register to a label buffer gate's enable) and hold by
+  111.1 ps (the reset register, left too early by the global routes). Run
+  10's span rule and the reset register's second hang-up are meant to cure
+  both; run 10 reached global route only. On the global routes clock nets
+  detour through the congested spine centre, and the tree step's estimates
+  do not see it.
+- The ECO's SLVT swap made run 9's worst setup slack 9.1 ps worse; the
+  cause has not been traced.
+- The committed flow no longer builds run 9: its tree step and global-route
+  step are run 10's (f06aad3 and after), whose routed figures are not known
+  yet.
+- signoff/pending lists each engine check that the sign-off of run 9's ECO
+  did not pass, with its figure and cause.
 - The tile's insertion misses the plan's 260 ps by about 39 ps.
 - Mutant survivors engine 16 and 20 and tile 21 and 103 change no port
   value in the bench's simulator, and engine 16 would show only in a
   four-state simulation (run record "Engine and tile mutants, draw at
   d2ba92f"). Tile survivors 106 and 109 have not been examined.
-- Power ratios have been measured on one gate level only as an estimate
-  (the synthesized engine with the routed tile, no parasitics): idle 13.89%
-  and half load 59.26%, both close to their limits. The engine's SLVT share
-  and gating coverage are measured on one gate level only after the tree
-  step (3.9%, 94.3%), not on a routed engine.
-- In a plain OpenSTA session the hand-off SDC of the shift mode leaves most
-  registers unclocked (the gates' clock arcs are disabled with ``scan_en``
-  at 1), while the sign-off's own constrained check finds every register
-  clocked in that mode. This difference has not been explained
-  (doc/integration.rst, Views).
-- Flat timing fails (`make flat-timing`) on the last routed engine.
-- The engine's ECO stage (flow/slic_engine/eco.tcl) has only run as far as
-  its edits.
 - The bench's runs take about 50 s against the 40 s aim.
 - The tile's mutant draw mutates only tile 0 of the mutant netlist, so a
   mutant that matters only in other tiles (103) can survive there.
-- The workload run now fails when its full-load window falls under 99% of
-  the 4.5 Gpixel/s peak. That floor is stricter than the 4.15 Gpixel/s goal
-  and tests timing, not function.
-- The floorplan check's bad case was written for the pin-edge rule with a
-  7:4 outline; the check's aspect rule for the tile (1.8 to 2.2) may now fail
-  it on aspect as well. This was read from the code and not run.
-- The engine's 6_final files in a build folder from before run 7 are of the
-  two-gate-level run 3; `make power-check` and `make block-metrics-engine`
-  pick them up by default until the engine is routed again.
+- The workload run fails when its full-load window falls under 99% of the
+  4.5 Gpixel/s peak. That floor is stricter than the 4.15 Gpixel/s goal and
+  tests timing, not function.
+- Scan data into the tiles in functional mode is listed as a static
+  crossing with its reason, which the sign-off prints as not verified.
+- The hand-off SDC of the shift mode moves the ``scan_en`` case value onto
+  the scan flops' SE pins and sets no paths to the clock gates' enables, so
+  that OpenSTA clocks the registers behind the open gates
+  (runs/views_shift.rst). It has been checked in OpenSTA on the tile only.
+- The flow's run keys name the variant's own output paths, so a variant of
+  a run (such as run 10) is built again from synthesis.
 
 ## Tools
 
