@@ -545,7 +545,11 @@ corner. It feeds every clock net whose sinks lie more than 70 um from the
 driver through lines of buffers at most 70 um apart, because an unbuffered
 wire's delay grows with the square of its length and the router's detours
 cost most there (runs/engine_cts_7.rst; this rule misses nets whose sinks
-lie close but whose total wire is long, runs/engine_grt_8.rst). It gives
+lie close but whose total wire is long, runs/engine_grt_8.rst). It then halves every clock net whose driver and sinks span more than 60
+um (half perimeter), each half behind a buffer at its centre, until every
+net fits, because a wire's delay grows with the square of its span and one
+net of 17 sinks within 70 um of its driver took 227.7 ps on the global
+routes (runs/engine_grt_9.rst). It gives
 each clock net whose sinks see more than 50 ps of slew the
 largest buffer or gate as driver and cuts the register nets still over that
 into groups behind buffers of their own, and each tile pin gets a buffer
@@ -573,7 +577,10 @@ the register tree's nearest net that arrives about 200 ps ahead of the
 balance target, and neither balance moves it. Its only input is the reset
 port register, a short path that takes the 200 ps from its setup slack. Its
 shortest reset paths lose the same 200 ps of hold slack at the slow corner
-(about 130 ps at the fast one), which the hold repair restores.
+(about 130 ps at the fast one), which the hold repair restores. The
+global-route step hangs it again about 200 ps ahead of the new target
+between its two balances, because the rest of the tree comes out later on
+the routes (in run 9 it ended 376 ps ahead at the fast corner).
 
 Scan chains are ordered by clock branch: the stitching groups flops by the
 gate that drives them, so a chain crosses between branches only at the ends
