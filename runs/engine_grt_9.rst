@@ -160,8 +160,9 @@ afterwards):
 ============ ====== ==========================================================
 Check        Result Figure
 ============ ====== ==========================================================
-equiv        pass   every compared output equal (scan_en = 0); its pending
-                    row is removed, since each chain now enters its tile first
+equiv, rtl   pass   every compared output equal (scan_en = 0), and the
+                    reader's ``may_read`` decided; their pending rows are
+                    removed, since each chain now enters its tile first
 slack        open   setup -101.7 ps at SS (113 endpoints), hold -127.8 ps at
                     FF (167 endpoints), from the reset register
 electrical   open   slew: 50 pins over at SS, worst 0.6546 ns at the leaf
@@ -178,7 +179,7 @@ crossings    fail   8 scan ports into tile scan inputs unlisted in functional
 
 Passed as well: lock, size, placement, structure, bench, grid, design,
 coverage, macros, parasitics, corners, power, gatesim, lvs, exceptions,
-constrained and sdc. The remaining checks are given in signoff/pending.
+constrained, sdc and mutants. The remaining checks are given in signoff/pending.
 
 Run 10 at global route
 ----------------------
