@@ -172,6 +172,10 @@ clocks       open   port-register skew 177.2 ps at SS (6 of 732 over, the
                     clock slew 68.8 ps at TT (2 pins)
 ir           open   VDD 2.25% (pass), VSS 2.87% at ``clkbuf_2_0_0_clk_regs``
 routing      open   3 M4 spacing violations at SRAM ``read_data[0]`` pins
+drc          pass   no marker, the north edge's V7 enclosure included; its
+                    pending row is removed
+record       fail   the figures differ from those recorded after run 3, and
+                    the bench's were never recorded (no run with --record)
 crossings    fail   8 scan ports into tile scan inputs unlisted in functional
                     mode; now a static crossing with its reason, which passes
                     (``--only crossings``)
@@ -179,7 +183,9 @@ crossings    fail   8 scan ports into tile scan inputs unlisted in functional
 
 Passed as well: lock, size, placement, structure, bench, grid, design,
 coverage, macros, parasitics, corners, power, gatesim, lvs, exceptions,
-constrained, sdc and mutants. The remaining checks are given in signoff/pending.
+constrained, sdc, mutants and goals. The run took 32 minutes at 12 jobs
+beside a detailed routing run, and ended ``SIGNOFF FAIL slic_engine (not
+signed off): 20 passed``. The remaining checks are given in signoff/pending.
 
 Run 10 at global route
 ----------------------
