@@ -43,16 +43,18 @@ registers, is what your tree must balance against at the flops that talk to
 the engine. Give the engine's ``clk`` pin that much less latency than those
 flops. The Liberty views carry the insertion in their arcs, so a tool
 that times the engine from its views balances to it without further setting.
-The insertion per corner is given in the table below, from the routed
-engine named in the README.
+The insertion per corner is given in the table below, from the sign-off
+of run 9 after its ECO (the engine is not signed off, so these figures
+will move).
 
-======== ======================== ==========================
-Corner   Insertion, mean          Spread of port registers
-======== ======================== ==========================
-SS       not measured on the      not measured
-         rebuilt tree yet
-FF       not measured             not measured
-======== ======================== ==========================
+======== ================= ===========================================
+Corner   Insertion, mean   Port registers farthest from the mean
+======== ================= ===========================================
+SS       804.9 ps          177.2 ps (the reset port register, 6 of 732
+                           over the 44.45 ps limit)
+TT       635.3 ps          188.2 ps (the same register)
+FF       538.6 ps          201.1 ps (the same register)
+======== ================= ===========================================
 
 Reset
 -----
