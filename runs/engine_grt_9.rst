@@ -218,3 +218,27 @@ the tile trunk's centre net (``clk_tiles_0``, 67 um from the driver to
 each branch) wander 60 um north through the congested spine centre and
 back, which gives it 81 ps of wire delay on the global routes; where the
 router detours clock nets through congestion is the next thing to trace.
+
+Power and block metrics of the ECO
+----------------------------------
+
+``make power-check`` on the final netlists of this ECO and of the tile,
+each with its SPEF, at TT (the SRAM figures rest on the typical-only
+fakeram model and are estimates)::
+
+    full   spine        4.295     11.651          8.134     44.223     24.080     68.304
+    idle   spine        1.312      7.302          0.158     19.960      8.772     28.732
+    half   spine        3.092     10.013          4.713     35.287     17.817     53.104
+    engine cells, idle 16.73% and half load 60.84% of full load
+    power_ratios: idle/full 16.73% (limit 15%) FAIL
+    power_ratios: half/full 60.84% (limit 60%) FAIL
+
+(columns: registers, clock network, combinational, SRAMs, standard cells,
+all in mW). Both ratios miss. While idle the spine's clock network takes
+7.30 mW of its 8.77 mW of standard-cell power, because the upper tree
+above the gates runs on every cycle and now carries the balance's delay
+chains and the BUFx24 drivers of the slew repair. A tile idles at 12.72%.
+
+``make block-metrics-engine``: SLVT 5.4% of cells, 94.3% of the flops
+(13,482 of 14,292) behind clock gates, insertion 599.6 / 858.2 / 1,056.5
+ps min / mean / max at the flops (456.9 ps of skew).

@@ -76,8 +76,8 @@ Figures name the run that made them. "Open" means not measured yet.
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
 | SLVT share | at most 28% of cells | 8.4% tile; engine 5.4% (run 9 after its ECO) | `make block-metrics-tile`, runs/tile_route_3.rst; `make block-metrics-engine`, run 9 ECO |
 | Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, run 9 after its ECO) | as above |
-| Idle power | at most 15% of full load | 13.89% estimate on one gate level (engine synthesized, routed tile, no parasitics, TT); 11.19% on the final netlists of two gate levels | `scripts/power_ratios.sh --engine <synthesized engine> --tile <routed tile> --no-spef`, 3fcab85; `make power-check`, ca11ccd |
-| Half-load power | at most 60% of full load | 59.26% estimate on one gate level (as above; full load 113.0 mW of standard cells); 57.98% on the final netlists of two gate levels | as above |
+| Idle power | at most 15% of full load | 16.73% on the final netlists of run 9's ECO and the tile with SPEF, TT (miss: the spine's ungated upper clock tree takes 7.30 of its 8.77 mW while idle); 12.72% within a tile | `make power-check` after run 9's ECO |
+| Half-load power | at most 60% of full load | 60.84% (miss; full load 142.3 mW of standard cells, SRAMs 44.2 mW by the fakeram model, an estimate) | as above |
 | Static IR drop | 0.6% tile, 2.4% engine | 0.397% VDD, 0.365% VSS tile; engine 2.25% VDD (pass), 2.87% VSS (miss) on run 9's ECO | runs/tile_route_3.rst; runs/engine_grt_9.rst |
 | Coverage, lines and branches | 90% | tile 100% and 100%, engine 99.9% and 99.5% | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
 | Mutants caught | 85% of 30, 70% of 20 | engine 28 of 30 and 18 of 20, tile 29 of 30 and 17 of 20; engine survivors 16 and 20 and tile survivors 21 and 103 are argued in the run record "Engine and tile mutants, draw at d2ba92f" | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
