@@ -132,7 +132,7 @@ is the project's sign-off, and only `SIGNOFF PASS` from it is signed off.
 | `make ci` | the landing checks (`.ci/run` calls it) |
 | `make signoff` | every level to GDS, `signoff run` at each level, then the own scripts; takes hours |
 | `make route-tile`, `make tile-views` | the tile to GDS with its timing ECO, and its views for the engine |
-| `make route-engine` | the engine to GDS, on the routed tile's views |
+| `make route-engine` | the engine to GDS and through its ECO stage, on the routed tile's views, at 12 threads (`ENGINE_CORES`; the tile runs at 8, `NUM_CORES`) |
 | `make trial-engine` | the engine through placement on the tile's placed views |
 | `make block-metrics-tile`, `make block-metrics-engine` | SLVT share, clock-gating coverage, utilization, skew and insertion delay |
 | `make flat-timing` | both levels' final netlists timed flat in every mode and corner |
