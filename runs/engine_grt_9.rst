@@ -242,3 +242,33 @@ chains and the BUFx24 drivers of the slew repair. A tile idles at 12.72%.
 ``make block-metrics-engine``: SLVT 5.4% of cells, 94.3% of the flops
 (13,482 of 14,292) behind clock gates, insertion 599.6 / 858.2 / 1,056.5
 ps min / mean / max at the flops (456.9 ps of skew).
+
+Flat timing of the ECO
+----------------------
+
+``make flat-timing`` on both levels' final netlists with their SPEF fails
+in both modes:
+
+============ ============== ======== ============== ========
+Mode, corner Setup WNS      Ends     Hold WNS       Ends
+============ ============== ======== ============== ========
+func, slow   -334.3 ps      181      -9.7 ps        34
+func, fast   -59.5 ps       3        -127.8 ps      569
+shift, slow  +6,507.1 ps    0        -4.7 ps        1
+shift, fast  +6,651.2 ps    0        -127.7 ps      88
+============ ============== ======== ============== ========
+
+The worst setup path is new: pixel data from the spine's pixel buffer to
+tile 7's edge registers, at the far east end::
+
+     43.0 1018.2 v place21418/Y (BUFx12f_ASAP7_75t_SL)
+    782.9 1801.2 v u_tile_7/hold5216/Y (BUFx2_ASAP7_75t_R)
+         -334.3   slack (VIOLATED)
+
+One BUFx12f drives the wire across the spine to the tile's input, and the
+slow edge at the tile's first buffer costs most of the 782.9 ps. The
+engine's sign-off, which times the tile through its view, puts these paths
+about 217 ps better, so the views are optimistic for a slow edge at a tile
+input. Flat timing is the one that sees it; the long spine-to-tile wires
+need repeaters before the engine's view-based slack can be trusted there.
+The hold misses are the reset register's.
