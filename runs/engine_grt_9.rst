@@ -267,8 +267,9 @@ tile 7's edge registers, at the far east end::
 
 One BUFx12f drives the wire across the spine to the tile's input, and the
 slow edge at the tile's first buffer costs most of the 782.9 ps. The
-engine's sign-off, which times the tile through its view, puts these paths
-about 217 ps better, so the views are optimistic for a slow edge at a tile
+engine's sign-off on the same database, which times the tile through its
+view, found no setup path worse than -101.7 ps, so it times these paths at
+least 232 ps better: the views are optimistic for a slow edge at a tile
 input. Flat timing is the one that sees it; the long spine-to-tile wires
 need repeaters before the engine's view-based slack can be trusted there.
 The hold misses are the reset register's.
