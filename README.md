@@ -91,6 +91,14 @@ Figures name the run that made them. "Open" means not measured yet.
   both; run 10 reached global route only. On the global routes clock nets
   detour through the congested spine centre, and the tree step's estimates
   do not see it.
+- Flat timing finds pixel data into the far tile 334.3 ps short: one
+  buffer drives the wire across the spine to tile 7's input, and the
+  tile's view times the slow edge there at least 232 ps better than flat
+  timing does. The long spine-to-tile wires need repeaters, and the
+  engine's view-based slack is optimistic until then.
+- Idle (16.73%) and half-load (60.84%) power miss their limits on the
+  final netlists, because the spine's ungated upper clock tree, with the
+  balance's delay chains and large drivers, runs on every cycle.
 - The ECO's SLVT swap made run 9's worst setup slack 9.1 ps worse; the
   cause has not been traced.
 - The committed flow no longer builds run 9: its tree step and global-route
