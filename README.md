@@ -171,7 +171,6 @@ metrics' failing bad input, the tile's placed views, engine synthesis, and
 `signoff run --early` at both levels. It prints `N passed, N failed` last.
 The steps run in three lanes side by side at 4 threads each (`CI_THREADS`):
 the tile's function checks, the engine's function checks, and the flow with
-its checks. A clean clone of ef324cb with an empty HOME passed all 13 steps
-in 26 min 52 s, at a lowered priority beside two flow runs. The aim of 20
-minutes is not met; the engine's mutant check alone took 25 minutes there.
-Build outputs go to build/.
+its checks. A clean clone of 32386c0 with an empty HOME passed all 13 steps
+in 17 min 53 s, at a lowered priority beside a detailed routing run, which
+meets the aim of 20 minutes there. Build outputs go to build/.
