@@ -209,7 +209,26 @@ before the rebalance (setup/hold) -335.2 / -244.5   -282.9 / -137.7
 after repair and chains           -99.7 / -168.7    -127.0 / -59.0
 ================================= ================= =================
 
-Run 10 was not routed in this session. A probe of run 10's tree routed
+Run 10 was then routed and given its final report, by the flow's own make
+targets on its global-route database (the run's stamps predate the last
+edit of the clock procedures, which moved two procedures without changing
+what they do), at 12 threads beside the sign-off and CI runs. Detailed
+routing left 3 violations after 25 rounds. Its ECO was not run.
+
+============================= ============== ==============
+Final report, before any ECO  Run 9          Run 10
+============================= ============== ==============
+setup, worst                  -117.2 ps      -114.5 ps
+setup, total                  -3,838 ps      -3,403 ps
+hold, worst                   -132.1 ps      -64.8 ps
+routing violations            3              3
+============================= ============== ==============
+
+Run 10's worst setup path runs, as in run 9's ECO, from the sequencer's
+run register to a label buffer gate's enable (tile 7's), and its worst
+hold path is still the reset register's, at the fast corner.
+
+A probe of run 10's tree routed
 globally with the clock held to M5 to M7 (the layers were honoured: the
 upper nets' guides lie on M5 and M6 with M1 to M4 only at the pins) spread
 the registers from 718.8 to 1,035.6 ps (95% at 978.2 ps), no better than

@@ -39,3 +39,4 @@ engine_grt_9 (global route),2026-12-23,281765c,slic_engine (routed tile's views)
 engine_grt_9 (routed),2026-12-23,281765c,slic_engine (routed tile's views),GDS (timing checks of sign-off only),-117.2,-3838.0,-132.1,0,3,91063.6,77250
 engine_eco_9,2026-12-24,3dd7203 with the naming fix of the next commit,slic_engine (routed tile's views),ECO to GDS and sign-off,-101.7,-1728.4,-111.1,0,3,91155.3,78225
 engine_grt_10,2026-12-24,f06aad3,slic_engine (routed tile's views),global route (not routed),-127.0,n/a,-59.0,0,n/a,n/a,n/a
+engine_grt_10 (routed),2026-12-24,f06aad3,slic_engine (routed tile's views),final report (no ECO),-114.5,-3403.3,-64.8,0,3,n/a,n/a

@@ -43,8 +43,9 @@ took 227.7 ps. Run 10 halves every clock net that spans more than 60 um
 and hangs the reset register ahead of the target again at global route:
 after the tree it needed 172 hold buffers (run 9: 1,431), and after the
 global-route balance, chains and setup repair it stood at setup -127.0 ps
-and hold -59.0 ps (run 9: -99.7 ps and -168.7 ps). Run 10 has not been
-routed. Clock nets still detour through the congested spine centre on the
+and hold -59.0 ps (run 9: -99.7 ps and -168.7 ps). Routed, before any
+ECO, run 10 gave setup -114.5 ps and hold -64.8 ps (run 9: -117.2 ps and
+-132.1 ps); its ECO and sign-off have not been run. Clock nets still detour through the congested spine centre on the
 global routes (the tile trunk's centre net: 81 ps of wire for 67 um), which
 is the next cause to trace.
 
@@ -71,7 +72,7 @@ Figures name the run that made them. "Open" means not measured yet.
 | Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
 | Engine tree step | hold fixed at the skew | run 9: 1,431 hold buffers, 411 s, setup -23.0 ps, registers 709 to 850 ps (5% to 95% within 712 to 743 ps) on placement estimates. Run 10 (span rule): 172 hold buffers, setup -28.7 ps, registers 783 to 876 ps | runs/engine_grt_9.rst, 281765c and f06aad3 |
 | Engine global route | no overflow, timing nearly met | run 9: 0 overflows, 2,803 s in all; registers 751 to 1,094 ps; setup -99.7 ps, hold -168.7 ps after the balance, chains and the bounded setup repair (514 s). Run 10: registers 821 to 1,049 ps; setup -127.0 ps, hold -59.0 ps, 2,681 s | runs/engine_grt_9.rst |
-| Engine detailed routing and GDS | routed | run 9: routed to GDS in 2,502 s at 12 threads, 3 violations; after the ECO setup -101.7 ps (total -1,728 ps), hold -111.1 ps, 3 violations | runs/engine_grt_9.rst, 3dd7203 |
+| Engine detailed routing and GDS | routed | run 9: routed to GDS in 2,502 s at 12 threads, 3 violations; after the ECO setup -101.7 ps (total -1,728 ps), hold -111.1 ps, 3 violations ; run 10 routed, before any ECO: setup -114.5 ps, hold -64.8 ps, 3 violations | runs/engine_grt_9.rst, 3dd7203 and f06aad3 |
 | Engine sign-off | SIGNOFF PASS | not passed on run 9's ECO: slack, electrical, clocks, ir and routing stay open (signoff/pending); equiv, rtl and drc now pass, record fails until a run with --record, and crossings passes with the scan entry added after the run | runs/engine_grt_9.rst, c29d770 |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
 | SLVT share | at most 28% of cells | 8.4% tile; engine 5.4% (run 9 after its ECO) | `make block-metrics-tile`, runs/tile_route_3.rst; `make block-metrics-engine`, run 9 ECO |
@@ -87,8 +88,8 @@ Figures name the run that made them. "Open" means not measured yet.
 - Engine timing. After run 9's ECO, setup misses by 101.7 ps (the
   sequencer's run register to a label buffer gate's enable) and hold by
   111.1 ps (the reset register, left too early by the global routes). Run
-  10's span rule and the reset register's second hang-up are meant to cure
-  both; run 10 reached global route only. On the global routes clock nets
+  10's span rule and the reset register's second hang-up halved the hold
+  miss before any ECO (-64.8 ps routed); its ECO has not been run. On the global routes clock nets
   detour through the congested spine centre, and the tree step's estimates
   do not see it.
 - Flat timing finds pixel data into the far tile 334.3 ps short: one
@@ -102,8 +103,9 @@ Figures name the run that made them. "Open" means not measured yet.
 - The ECO's SLVT swap made run 9's worst setup slack 9.1 ps worse; the
   cause has not been traced.
 - The committed flow no longer builds run 9: its tree step and global-route
-  step are run 10's (f06aad3 and after), whose routed figures are not known
-  yet.
+  step are run 10's (f06aad3 and after). Run 10 was routed by the flow's
+  make targets from its global-route database, not by `make route-engine`
+  from an empty build folder.
 - signoff/pending lists each engine check that the sign-off of run 9's ECO
   did not pass, with its figure and cause.
 - The tile's insertion misses the plan's 260 ps by about 39 ps.
