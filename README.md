@@ -72,7 +72,7 @@ Figures name the run that made them. "Open" means not measured yet.
 | Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
 | Engine tree step | hold fixed at the skew | run 9: 1,431 hold buffers, 411 s, setup -23.0 ps, registers 709 to 850 ps (5% to 95% within 712 to 743 ps) on placement estimates. Run 10 (span rule): 172 hold buffers, setup -28.7 ps, registers 783 to 876 ps | runs/engine_grt_9.rst, 281765c and f06aad3 |
 | Engine global route | no overflow, timing nearly met | run 9: 0 overflows, 2,803 s in all; registers 751 to 1,094 ps; setup -99.7 ps, hold -168.7 ps after the balance, chains and the bounded setup repair (514 s). Run 10: registers 821 to 1,049 ps; setup -127.0 ps, hold -59.0 ps, 2,681 s | runs/engine_grt_9.rst |
-| Engine detailed routing and GDS | routed | run 9: routed to GDS in 2,502 s at 12 threads, 3 violations; after the ECO setup -101.7 ps (total -1,728 ps), hold -111.1 ps, 3 violations ; run 10 routed, before any ECO: setup -114.5 ps, hold -64.8 ps, 3 violations | runs/engine_grt_9.rst, 3dd7203 and f06aad3 |
+| Engine detailed routing and GDS | routed | run 9: routed to GDS in 2,502 s at 12 threads, 3 violations; after the ECO setup -101.7 ps (total -1,728 ps), hold -111.1 ps, 3 violations; run 10 routed, before any ECO: setup -114.5 ps, hold -64.8 ps, 3 violations | runs/engine_grt_9.rst, 3dd7203 and f06aad3 |
 | Engine sign-off | SIGNOFF PASS | not passed on run 9's ECO: slack, electrical, clocks, ir and routing stay open (signoff/pending); equiv, rtl and drc now pass, record fails until a run with --record, and crossings passes with the scan entry added after the run | runs/engine_grt_9.rst, c29d770 |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
 | SLVT share | at most 28% of cells | 8.4% tile; engine 5.4% (run 9 after its ECO) | `make block-metrics-tile`, runs/tile_route_3.rst; `make block-metrics-engine`, run 9 ECO |
