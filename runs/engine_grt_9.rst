@@ -228,6 +228,21 @@ Run 10's worst setup path runs, as in run 9's ECO, from the sequencer's
 run register to a label buffer gate's enable (tile 7's), and its worst
 hold path is still the reset register's, at the fast corner.
 
+The sign-off's timing checks alone (``--only slack,clocks,electrical``) on
+run 10's routed database, before any ECO:
+
+=================== ============================================ =========
+Check               Worst                                        Endpoints
+=================== ============================================ =========
+setup, func, SS     -114.5 ps, sequencer run register to tile 7's 166
+                    label gate enable
+hold, func, FF      -64.4 ps, reset register to a flush queue    276
+hold, func, TT      -37.7 ps, the same                           26
+slew, func, SS      0.4756 ns at a hold chain's input; no clock  30 pins
+                    pin among the worst (run 9: 0.6546 ns at a
+                    register-tree leaf buffer)
+=================== ============================================ =========
+
 A probe of run 10's tree routed
 globally with the clock held to M5 to M7 (the layers were honoured: the
 upper nets' guides lie on M5 and M6 with M1 to M4 only at the pins) spread
