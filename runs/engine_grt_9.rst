@@ -241,6 +241,10 @@ hold, func, TT      -37.7 ps, the same                           26
 slew, func, SS      0.4756 ns at a hold chain's input; no clock  30 pins
                     pin among the worst (run 9: 0.6546 ns at a
                     register-tree leaf buffer)
+port skew, SS       135.8 ps, the reset port register at 996.7   6 of 732
+                    ps against a mean of 860.9 ps (run 9's ECO:
+                    177.2 ps)
+clock slew, TT      67.0 ps at a label buffer register           9 pins
 =================== ============================================ =========
 
 A probe of run 10's tree routed
