@@ -30,10 +30,34 @@ if {[file exists $spef]} {
     estimate_parasitics -placement
 }
 
+# Input slew
+# write_timing_model indexes its tables by output load only, so a view times the tile at the input
+# slew of this session whatever edge the engine brings: run 9's flat timing found a 700 ps edge at a
+# far tile's input that the view-based sign-off timed at least 232 ps better. The slow view is
+# therefore written at the largest slew that the engine may bring to a data input, and every input
+# of both views carries that slew as its max_transition, which the engine's repair and its sign-off
+# hold. The fast view keeps ideal edges, the early case for hold.
+set input_slew 120.0
+if {$corner eq "slow"} {
+    set_input_transition $input_slew [all_inputs -no_clocks]
+}
+
 # Write the views
 set views $::env(RESULTS_DIR)/views_$::env(VIEW_SOURCE)
 file mkdir $views
-write_timing_model -library_name $::env(DESIGN_NAME)_$corner $views/$::env(DESIGN_NAME)_$corner.lib
+set lib $views/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+set fh [open $lib]
+set text [read $fh]
+close $fh
+set limited [regsub -all {(direction : input;)} $text "\\1\n      max_transition : $input_slew;" text]
+if {$limited == 0} {
+    utl::error FLW 11 "No input pin found in $lib to carry the input slew limit."
+}
+set fh [open $lib w]
+puts -nonewline $fh $text
+close $fh
+utl::info FLW 12 "Set max_transition $input_slew ps on $limited inputs of $lib."
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }

@@ -32,14 +32,24 @@ utl::info FLW 83 [format "After the SLVT swap: setup %.1f ps, hold %.1f ps." \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Upsize the drivers of nets over the slew limit
-# The limit is the libraries' 320 ps; drivers whose loads see more than 290 ps at the slow corner
-# get the next drive strength of their own cell, and detailed placement makes room.
+# The limit is the libraries' 320 ps, and 120 ps at a tile's inputs (the tile views' max_transition);
+# drivers whose loads come within a tenth of it at the slow corner get the next drive strength of
+# their own cell, and detailed placement makes room.
 set slew_limit 290.0
+set tile_input_limit 108.0
 set upsized 0
 set drivers {}
 foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $slew_limit} {
+    if {$slew eq ""} {
+        continue
+    }
+    set limit $slew_limit
+    if {[get_property $pin direction] eq "input"
+        && [get_property [get_cells -of_objects $pin] ref_name] eq "slic_tile"} {
+        set limit $tile_input_limit
+    }
+    if {$slew <= $limit} {
         continue
     }
     set net [get_nets -quiet -of_objects $pin]
@@ -73,7 +83,7 @@ foreach name [dict keys $drivers] {
         incr upsized
     }
 }
-utl::info FLW 81 "Upsized $upsized drivers of nets over $slew_limit ps of slew."
+utl::info FLW 81 "Upsized $upsized drivers of nets over their slew limit."
 
 # Chain hold at the endpoints that still miss it
 lassign [hold_chains 5 10 18 BUFx2_ASAP7_75t_L] chains buffers skipped
