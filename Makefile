@@ -35,7 +35,7 @@ ENGINE_CONFIG = DESIGN_CONFIG=$(CURDIR)/flow/slic_engine/config.mk
 synth-tile:
 	$(FLOW) slic_tile 1_synth
 
-# Tiles of nine and of five distance units, synthesized for their cell counts only
+# Synthesize tiles of nine and of five distance units for their cell counts only
 synth-tile-dist9 synth-tile-dist5: synth-tile-dist%:
 	$(FLOW) slic_tile yosys --variant dist$* --set "VERILOG_DEFINES=-D SLIC_DIST_UNITS=$*"
 
@@ -48,6 +48,7 @@ tile-views:
 tile-placed-views:
 	$(FLOW) slic_tile placed-views
 
+# Route the tile through its ECO variant
 # Each level's ECO variant starts from its routed base run and is what is signed off.
 route-tile:
 	$(FLOW) slic_tile eco
@@ -55,7 +56,7 @@ route-tile:
 synth-engine:
 	$(FLOW) slic_engine yosys
 
-# The engine's floorplan is judged with the placed tile's views before the tile is routed.
+# Judge the engine's floorplan with the placed tile's views before the tile is routed
 trial-engine: tile-placed-views
 	$(FLOW) slic_engine report --variant trial --set TILE_VIEW_DIR=base/views_3_place
 
@@ -86,6 +87,7 @@ check-floorplan-bad:
 	$(ORFS) $(TILE_CONFIG) FLOW_VARIANT=floorplan_bad run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$(CURDIR)/tests/cases/floorplan_bad/slic_tile.def
 
+# Print the inputs of CI's early sign-off
 .PHONY: print-tile-placed print-engine-synth
 print-tile-placed:
 	@echo $(RESULTS)/slic_tile/base/3_place.odb
@@ -126,13 +128,13 @@ views-check-bad:
 clean-flow:
 	rm -rf build/flow
 
-# Own checks
+# Checks
 .PHONY: ci signoff reset-check model-check
 ci:
 	scripts/ci.sh
 
-# Build every level to GDS, then run the sign-off command at each level and the own scripts.
-# This takes hours.
+# Build every level to GDS, then sign off each level and run the script checks
+# The whole run takes hours.
 signoff:
 	NUM_CORES=$(NUM_CORES) scripts/signoff.sh
 
@@ -147,8 +149,8 @@ model-check:
 flat-timing:
 	scripts/flat_timing.sh
 
-# The netlists and placement parasitics come from the clock-tree databases, and the figures are
-# estimates.
+# Time the clock-tree databases with placement parasitics
+# The figures are estimates.
 flat-timing-estimate:
 	scripts/flat_timing.sh --estimate $(RESULTS)/slic_engine/base/4_cts.odb $(RESULTS)/slic_tile/base/4_cts.odb
 

@@ -2,8 +2,8 @@ include = "signoff/slic_engine.limits.toml"
 design = "designs/slic_engine.json"
 patience = 4
 
-# The tile's views come from its routed database; CI's early run takes the placed ones. The engine
-# is signed off from its ECO run (engine_run = base reads the routed database ahead of the ECO).
+# The tile's views come from its routed database, and CI's early run takes the placed ones. The
+# engine is signed off from its ECO run (engine_run = base reads the routed database ahead of the ECO).
 [vars]
 tile_views = "eco/views_6_final"
 engine_run = "eco"
@@ -43,7 +43,7 @@ reason = "scan flops are swapped in and the chains stitched after synthesis"
 # Each chain enters its tile first, so a scan port drives a tile's scan_in pin directly. The
 # functional constraints leave scan input setup untimed, which makes the port asynchronous here,
 # and the tile's inside is not searched. Inside the tile the pin reaches only a scan flop's SI,
-# whose SE is scan_en, held at 0 in this mode; the shift mode times these paths and make
+# whose SE is scan_en, held at 0 in this mode. The shift mode times these paths, and make
 # scan-check shifts every chain.
 [[crossing]]
 scheme = "static"

@@ -22,7 +22,7 @@ sdc = ["flow/constraints/slic_tile.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/slic_tile.shift.sdc"]
 
-# Tile budgets: 45% of the period on each side of the edge registers
+# Tile budgets of 45% of the period on each side of the edge registers
 [[timing.port]]
 name = "*"
 modes = ["func"]
