@@ -7,6 +7,8 @@ fail() {
   echo "block_metrics: FAIL ($*)"
   exit 1
 }
+
+# Check the flow directory
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME does not name the flow directory"
 
 # Read the options (--bad, --sdc FILE, --spef FILE), then the level (tile or engine) and a database
@@ -27,6 +29,7 @@ case $1 in
   tile|engine) design=slic_$1 ;;
   *) fail "unknown level $1" ;;
 esac
+
 # Pick the database
 # Both levels are signed off from their ECO runs. The database is the run's 6_final.odb unless
 # one is named, and a 6_final.odb is read with the run's 6_final.spef.
@@ -55,6 +58,8 @@ settings=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PW
 setting() {
   sed -n "s/^$1: //p" <<< "$settings"
 }
+
+# Check the slow libraries
 libraries=$(setting SLOW_LIB_FILES)
 [ -n "$libraries" ] || fail "no slow libraries in the flow settings"
 for library in $libraries; do

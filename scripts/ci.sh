@@ -3,10 +3,13 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${CI_THREADS:-4}
+
+# Clear the step verdicts
 results=build/ci/steps
 rm -rf "$results"
 mkdir -p "$results"
 
+# Run one step and record its verdict
 step() {
   local name=$1
   shift
@@ -20,6 +23,7 @@ step() {
   fi
 }
 
+# Pass when the check fails on a bad input
 expect_fail() {
   if "$@"; then
     echo "ci: the check passed on a bad input"
@@ -29,12 +33,14 @@ expect_fail() {
   return 0
 }
 
+# Run some of the sign-off's checks
 signoff_only() {
   local config=$1 only=$2 out=$3
   signoff run "$config" --only "$only" --out "$out" -j "$threads" | tee "$out.log"
   tail -1 "$out.log" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
+# Run the early sign-off on a database from the flow
 signoff_early() {
   local config=$1 database=$2 out=$3
   shift 3
@@ -42,7 +48,7 @@ signoff_early() {
   tail -1 "$out.log" | grep -Eq "^SIGNOFF (PASS|PARTIAL|OPEN)"
 }
 
-# Lanes, one for the function checks of each level and one for the flow
+# Define the lanes, one for the function checks of each level and one for the flow
 tile_function() {
   step model python3 -m pytest -q tests/test_model.py
   step reset_xcheck scripts/reset_xcheck.sh 8

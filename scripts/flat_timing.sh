@@ -7,6 +7,8 @@ fail() {
   echo "flat_timing: FAIL ($*)"
   exit 1
 }
+
+# Check the flow directory
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME does not name the flow directory"
 
 # Read the options (--bad, --estimate, --jobs N)
@@ -25,6 +27,8 @@ while [ $# -gt 0 ]; do
     *) break ;;
   esac
 done
+
+# Clear the output folder
 out=build/metrics/flat_timing$([ "$estimate" -eq 1 ] && echo _estimate)$([ "$bad" -eq 1 ] && echo _bad)
 rm -rf "$out"
 mkdir -p "$out"
@@ -40,6 +44,8 @@ engine_settings=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONF
 setting() {
   sed -n "s/^$1: //p" <<< "$2"
 }
+
+# Check the libraries of both corners
 macros=$(setting MACRO_LIBS "$engine_settings")
 slow_libraries="$(setting WC_NLDM_LIB_FILES "$tile_settings") $macros"
 fast_libraries="$(setting BC_NLDM_LIB_FILES "$tile_settings") $macros"
@@ -48,7 +54,7 @@ for library in $slow_libraries $fast_libraries; do
   [ -f "$library" ] || fail "missing library $library"
 done
 
-# Write the estimated netlists and placement parasitics, whose figures are estimates
+# Write netlists and placement parasitics from the databases for --estimate
 if [ "$estimate" -eq 1 ]; then
   [ $# -eq 2 ] || fail "--estimate takes the engine's and the tile's database"
   export TIMING_STEP=estimate TIMING_LIBS=$slow_libraries
@@ -71,6 +77,8 @@ else
   [ $# -eq 4 ] || fail "give the engine's netlist and SPEF, then the tile's"
   parasitics="extracted"
 fi
+
+# Check the netlists and parasitics
 for file in "$@"; do
   [ -f "$file" ] || fail "missing $file"
 done
@@ -94,6 +102,7 @@ session() {
   echo "flat_timing: $tag finished $(date +%H:%M:%S) with status $status"
 }
 
+# Run the sessions, a few at a time
 sessions=()
 for view in flat tile; do
   for mode in func shift; do
@@ -158,7 +167,7 @@ done
   done
 } | tee "$out/flat_timing.txt" | sed "s/^/flat_timing: /"
 
-# Judge
+# Judge the results
 if [ ${#failures[@]} -gt 0 ]; then
   for failure in "${failures[@]}"; do
     echo "flat_timing: failed: $failure"

@@ -17,6 +17,7 @@ Usage: scripts/power_ratios.sh [options]
 EOF
 }
 
+# Print progress, and end with a verdict
 say() { echo "power_ratios: $*"; }
 verdict() {
   say "$1"

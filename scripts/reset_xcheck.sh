@@ -41,7 +41,7 @@ if [ $? -ne 0 ]; then
   exit 1
 fi
 
-# Run it and judge the last line
+# Run the simulation and look for its PASS line
 # The bench passes when no control output of the engine or of any tile is unknown in the 400
 # cycles after the first reset from an all-X start, and when every register with a synchronous
 # reset takes its reset value in that reset and in a one-cycle reset after a frame, once the

@@ -3,6 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 threads=${NUM_CORES:-8}
+
+# Count the steps, each with its own log
 passed=0
 failed=0
 failures=()
@@ -33,7 +35,7 @@ step engine_flow make route-engine NUM_CORES="$threads"
 step signoff_tile signoff run signoff/slic_tile.toml -j "$threads"
 step signoff_engine signoff run signoff/slic_engine.toml -j "$threads"
 
-# Own scripts
+# Run the script checks
 step reset_xcheck scripts/reset_xcheck.sh 8
 step scan_shift scripts/scan_shift.sh
 step block_metrics_tile scripts/block_metrics.sh tile
@@ -41,9 +43,10 @@ step block_metrics_engine scripts/block_metrics.sh engine
 step flat_timing scripts/flat_timing.sh
 step power_ratios scripts/power_ratios.sh
 
-# Hand-off views
+# Write the hand-off views
 step views make views NUM_CORES="$threads"
 
+# Judge the run
 echo "signoff.sh: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

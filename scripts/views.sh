@@ -7,6 +7,8 @@ fail() {
   echo "views: FAIL ($*)"
   exit 1
 }
+
+# Check the flow directory
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME does not name the flow directory"
 
 # Read the options
@@ -50,6 +52,8 @@ settings=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$co
 setting() {
   sed -n "s/^$1: //p" <<< "$settings"
 }
+
+# Gather the libraries of each corner
 declare -A libraries
 libraries[slow]=$(setting SLOW_LIB_FILES)
 libraries[fast]=$(setting FAST_LIB_FILES)
@@ -120,7 +124,7 @@ if [ "$bad" -eq 1 ]; then
   fail "the check found the moved budget and the unclocked registers (bad cases)"
 fi
 
-# Start afresh
+# Clear the output folder
 rm -rf "$out"
 mkdir -p "$out/reports" "$out/check" "$out/logs"
 missing=()
@@ -200,7 +204,7 @@ for mode in $modes; do
   done
 done
 
-# Summarize
+# Write the summary table
 {
   echo "Hand-off SDC check of $design from $database, tolerance 1 ps, registers with a rising clock edge"
   format="%-8s %-8s %12s %12s %12s %12s %11s %11s %8s\n"
@@ -220,6 +224,7 @@ sed "s/^/views: /" "$out/reports/$design.check.rpt"
 echo "views: files in $out:"
 (cd "$out" && ls -l --block-size=K *.* | awk '{ printf "views:   %8s %s\n", $5, $9 }')
 
+# Judge the hand-off
 for item in "${missing[@]}"; do
   failures+=("$item")
 done
