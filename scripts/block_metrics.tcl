@@ -11,6 +11,7 @@ read_db $::env(METRICS_DB)
 set block [ord::get_db_block]
 set design [$block getName]
 
+# Add one row to the table, and count a failure
 set failures {}
 set rows {}
 proc row {name value limit passed} {
@@ -22,6 +23,7 @@ proc row {name value limit passed} {
     }
 }
 
+# Convert areas and names
 proc area {rect} {
     return [expr {[ord::dbu_to_microns [$rect dx]] * [ord::dbu_to_microns [$rect dy]]}]
 }
@@ -140,6 +142,7 @@ proc driver {net} {
     return $found
 }
 
+# Tell buffers and inverters from other cells, by master
 proc repeater {master} {
     global repeaters
     set name [$master getName]
@@ -197,6 +200,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     }
     lappend flop_pins $pin
 }
+
+# Count the gated flops, and sort the others by hierarchy prefix and clock source
 set flops [llength $flop_pins]
 set gated 0
 set ungated {}
@@ -232,6 +237,7 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Judge the clock-gating coverage
 set gated_share [expr {100.0 * $gated / max($flops, 1)}]
 puts "block_metrics: $flops flops, $gated behind clock gates"
 row "flops behind clock gates" [format "%.1f%% (%d of %d)" $gated_share $gated $flops] "at least 90%" \

@@ -19,6 +19,7 @@ set die [$block getDieArea]
 set design [$block getName]
 puts "floorplan: $design, die [ord::dbu_to_microns [$die dx]] x [ord::dbu_to_microns [$die dy]] um"
 
+# Print one check's verdict and count the failures
 set failures 0
 proc verdict {name passed detail} {
     global failures
@@ -41,10 +42,9 @@ proc layer_number {name} {
     return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
 
-# Trace one scan chain from its input port through buffers, inverters and scan flops
+# Find the scan inputs that a link reaches through buffers and inverters
 # Repair can buffer a flop's output for its other loads, and each link is therefore searched through
-# the whole buffer tree of the net. A link must reach exactly one scan input, or the end port.
-# The trace returns the flops in chain order, or the reason it stopped.
+# the whole buffer tree of the net.
 proc chain_loads {net output} {
     set inputs {}
     set reached_output 0
@@ -81,6 +81,9 @@ proc chain_loads {net output} {
     return [list $inputs $reached_output]
 }
 
+# Trace one scan chain from its input port through buffers, inverters and scan flops
+# A link must reach exactly one scan input, or the end port. The trace returns the flops in chain
+# order, or the reason it stopped.
 proc trace_chain {block input output} {
     set net [[$block findBTerm $input] getNet]
     set flops {}
@@ -112,6 +115,8 @@ set limits {slic_tile M6 slic_engine M7}
 set limit [dict get $limits $design]
 set setting $::env(MAX_ROUTING_LAYER)
 verdict routing_layer_setting [expr {$setting eq $limit}] "MAX_ROUTING_LAYER $setting, limit $limit"
+
+# Check the signal pins
 set high {}
 foreach term [$block getBTerms] {
     if {[$term getSigType] in {POWER GROUND}} {
@@ -126,6 +131,8 @@ foreach term [$block getBTerms] {
     }
 }
 verdict pin_layers [expr {[llength $high] == 0}] "[llength $high] signal pins above $limit [lrange $high 0 4]"
+
+# Check the supply wires
 set supply_limit [dict get {slic_tile M6 slic_engine M9} $design]
 set high {}
 foreach net [$block getNets] {
@@ -223,11 +230,15 @@ if {$design eq "slic_tile"} {
     }
     verdict pins_south [expr {[llength $off] == 0}] \
         "[llength $off] signal pins off the south edge [lrange $off 0 5]"
+
+    # Check the supply pins
     set layers {}
     foreach name {VDD VSS} {
         lappend layers "$name [expr {[dict exists $supply $name] ? [dict keys [dict get $supply $name]] : "none"}]"
     }
     verdict supply_pins [expr {[join $layers] eq "VDD M6 VSS M6"}] "supply pins on [join $layers {, }], expected M6 straps"
+
+    # Check the interface order
     set order {ctl_ pix_ ctr_ flush_ res_ scan_}
     set misordered {}
     foreach west [lrange $order 0 end-1] east [lrange $order 1 end] {
@@ -237,6 +248,8 @@ if {$design eq "slic_tile"} {
         }
     }
     verdict pin_order [expr {[llength $misordered] == 0}] "interfaces west to east: $order [join $misordered]"
+
+    # Check clk and rst_n near the middle
     set center [expr {([$die xMin] + [$die xMax]) / 2.0}]
     set far {}
     foreach name {clk rst_n} {
@@ -427,6 +440,7 @@ if {$design eq "slic_engine"} {
     verdict m7_reserved_free_of_supply [expr {$touched == 0}] "$touched reserved tracks under supply shapes"
 }
 
+# Judge the floorplan
 if {$failures} {
     puts "floorplan: $failures checks failed"
     exit 1

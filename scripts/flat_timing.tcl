@@ -1,5 +1,6 @@
 # Flat timing
 
+# Print progress with the elapsed time
 set started [clock seconds]
 proc say {text} {
     puts "flat_timing: $::env(TIMING_TAG): [expr {[clock seconds] - $::started}] s: $text"
@@ -31,6 +32,7 @@ if {$::env(TIMING_STEP) eq "estimate"} {
     exit 0
 }
 
+# Record each figure as a name and a value
 set results [open $::env(TIMING_RESULT) w]
 proc record {name value} {
     global results
@@ -93,6 +95,8 @@ if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unann
     record status annotation_unparsed
     exit 1
 }
+
+# Count the leaf and port loads of a driver
 proc loaded {name} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
@@ -116,6 +120,8 @@ proc loaded {name} {
     $pins finish
     return $loads
 }
+
+# Count the unannotated drivers that have loads
 set unannotated 0
 set unloaded 0
 foreach name [split [string trim $drivers] \n] {
@@ -158,8 +164,7 @@ foreach {check side} {setup max hold min} {
 }
 say "whole design reported"
 
-# Report the paths that start or end inside a tile
-# Alone, that is every path of the tile.
+# Find the worst slack of a list of paths
 proc worst {paths} {
     set found ""
     foreach path $paths {
@@ -170,6 +175,9 @@ proc worst {paths} {
     }
     return $found
 }
+
+# Report the paths that start or end inside a tile
+# Alone, that is every path of the tile.
 if {$::env(TIMING_VIEW) eq "flat"} {
     set ends {}
     foreach pin [sta::endpoints] {

@@ -3,16 +3,19 @@
 fconfigure stdout -buffering line
 set start [clock seconds]
 
+# Print progress with the elapsed time
 proc note {message} {
     puts "power_ratios: $message ([expr {[clock seconds] - $::start}] s)"
 }
 
+# Stop with a failed verdict
 proc fail {message} {
     puts "power_ratios: error, $message"
     puts "ratios: FAIL"
     exit 1
 }
 
+# Run a command and return its report
 proc capture {command} {
     sta::redirect_string_begin
     set status [catch {uplevel 1 $command} result]
@@ -92,10 +95,14 @@ foreach cell [all_registers -cells] { set register_cell($cell) 1 }
 foreach cell [get_cells -hierarchical * -filter "is_hierarchical == 0 && (is_macro == 1 || is_memory == 1)"] {
     set macro_cell($cell) 1
 }
+
+# Give each tile's cells the tile's index
 foreach tile $tiles {
     set index [string range [get_full_name $tile] 7 end]
     foreach cell [get_cells [get_full_name $tile]/* -filter "is_hierarchical == 0"] { set level_of($cell) $index }
 }
+
+# Count the cells of each level and group
 set groups {Sequential Combinational Clock Macro}
 set leaves {}
 foreach level {0 1 2 3 4 5 6 7 spine} {
@@ -120,6 +127,8 @@ array unset drives_data
 array unset register_cell
 array unset macro_cell
 array unset level_of
+
+# Check that every tile has the same cells
 foreach level {0 1 2 3 4 5 6 7} {
     foreach group {Sequential Combinational Clock} {
         if {$count($level,$group) != $count(0,$group)} {
@@ -145,6 +154,8 @@ foreach window {full idle half} {
     # Read the activity
     set text [capture [list read_saif -scope $::env(POWER_SCOPE) $saif]]
     if {![regexp {Annotated (\d+) pin activities} $text -> annotated($window)]} { fail "no annotation count from read_saif" }
+
+    # Check the annotation count against the full window
     # A pin that one window leaves out would keep the activity of the window before it.
     if {$annotated($window) != $annotated(full)} {
         fail "$window annotates $annotated($window) pins, the full window $annotated(full)"

@@ -1,5 +1,6 @@
 # Hand-off SDC check
 
+# Prefix each line with the tag
 set tag $::env(VIEW_TAG)
 proc say {text} {
     puts "views_check: $::tag: $text"
@@ -48,7 +49,7 @@ foreach port [get_ports *] {
     dict set figures [get_full_name $port] [list [port_slack $port max] [port_slack $port min]]
 }
 
-# Compare with the original constraints
+# Read the figures of the original constraints
 set original [dict create]
 set source [open $::env(VIEW_ORIGINAL)]
 foreach line [split [read $source] \n] {
@@ -65,6 +66,7 @@ foreach line [split [read $source] \n] {
 }
 close $source
 
+# Compare the worst slacks within 1 ps
 set tolerance 1.0
 set failures {}
 proc differ {a b} {
