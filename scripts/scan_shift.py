@@ -352,6 +352,8 @@ class Netlist:
                         self.loads.setdefault(net, []).append((index, pin_bit))
             self.kind.append(kind)
             self.pin_net.append(nets)
+
+        # Map each port net to its port bits
         self.port_of = {}
         for port in module.ports:
             for bit in module.bits(port):
@@ -835,6 +837,7 @@ def simulate(args, library, modules, top, chains, netlists, work):
     masters = {master for module in modules.values() for master, _, _ in module.instances if master not in modules}
     sequential = sorted(m for m in masters if library.kind[library.base(m)] in ("flop", "gate"))
     stubs = sorted(m for m in masters if library.kind[library.base(m)] == "macro")
+    # Write the cell models, the DUT wrapper and the chain table
     models = os.path.join(work, "cell_models.v")
     kit_sequential = args.simulator == "icarus"
     write_models(library, masters, models, kit_sequential)
@@ -843,6 +846,8 @@ def simulate(args, library, modules, top, chains, netlists, work):
         check_models(library, masters, work)
     write_dut(modules[top], os.path.join(work, "scan_dut.v"))
     write_chains(chains, args.rounds, args.seed, os.path.join(work, "scan_chains.vh"))
+
+    # Give every netlist module the scan_reference input
     for path in netlists:
         with open(path) as handle:
             text = with_reference(handle.read(), set(modules))
@@ -925,6 +930,7 @@ def main():
     if args.rounds < 1:
         raise CheckError("at least one capture round is needed")
 
+    # Pick the netlists
     results = "build/flow/results/asap7"
     if not args.netlists:
         args.netlists = [f"{results}/slic_tile/eco/6_final.v"]
@@ -957,6 +963,7 @@ def main():
     if args.bad and "slic_tile" not in names:
         raise CheckError("no slic_tile module to patch")
 
+    # Read the kit models and the netlists
     library = Library()
     modules = read_netlists(netlists)
     if top not in modules:
@@ -977,6 +984,8 @@ def main():
     width = len(modules[top].bits("scan_in")) if "scan_in" in modules[top].direction else 0
     if width == 0 or len(chains) != width:
         problems.append(f"{len(chains)} of {width} chains of {top} traced")
+
+    # Check the tile order on the engine's chains, and scan_en at every scan pin
     blocks = {tracer.netlist(top).master(i) for i, kind in enumerate(tracer.netlist(top).kind) if kind == "block"}
     for block in blocks:
         problems += check_engine_order(top, chains, len(tracer.results[block]["chains"]))

@@ -23,6 +23,8 @@ def main():
     parser.add_argument("design")
     parser.add_argument("--variant", default="base")
     options = parser.parse_args()
+
+    # Find the stage logs
     logs = PROJECT / "build" / "flow" / "logs" / "asap7" / options.design / options.variant
     paths = sorted(path for path in logs.glob("*.log") if re.match(r"\d_", path.name))
     if not paths:
@@ -30,6 +32,7 @@ def main():
         return 1
     print(f"stage_report: {len(paths)} stage logs in {logs}", file=sys.stderr)
 
+    # Read each stage's run time and buffer counts
     rows = []
     total = 0.0
     unfinished = []
@@ -46,6 +49,7 @@ def main():
         delay = sum(int(value) for value in DELAY_BUFFERS.findall(text))
         rows.append((path.stem, elapsed, hold, delay))
 
+    # Print the table
     width = max(len(row[0]) for row in rows) if rows else 10
     rule = f"{'=' * width} ========== ============ =============="
     print(rule)

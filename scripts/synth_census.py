@@ -46,12 +46,16 @@ class Netlist:
         self.ports = {}  # bit -> direction
         text = Path(path).read_text()
         top = text.split("\nmodule ", 1)[1]
+
+        # Read the ports and bus widths
         for direction, msb, lsb, name in re.findall(
                 r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\S+);", top, re.M):
             for bit in self.expand(name, msb, lsb):
                 self.ports[bit] = direction
         for msb, lsb, name in re.findall(r"^\s*wire\s+\[(\d+):(\d+)\]\s+(\S+(?: )?);", top, re.M):
             self.widths[name.strip()] = (int(msb), int(lsb))
+
+        # Read the cells and their connections
         instance = re.compile(r"^\s*(\w+)\s+(\\\S+ |\S+)\s*\((.*?)\n\s*\);", re.M | re.S)
         connection = re.compile(r"\.(\w+)\((.*?)\)(?:,|\s*$)", re.S)
         for kind, name, body in instance.findall(top):
@@ -150,6 +154,7 @@ def main():
         print(f"{role:12s} {count:7d}")
     print(f"{'counted':12s} {counted:7d}  (buffers, ties, macros and tiles aside)\n")
 
+    # Count the cells by type
     types = collections.Counter(re.sub(r"_ASAP7_75t_\w+$", "", kind)
                                 for kind, _ in netlist.cells.values())
     print("## Counted cells by type, all thresholds\n")
@@ -195,6 +200,7 @@ def main():
                     owner[source[1]] = owner[name]
                     queue.append(source[1])
 
+    # Count the cells by module
     by_module = collections.defaultdict(collections.Counter)
     for name, (kind, pins) in netlist.cells.items():
         role = classify(kind)
