@@ -19,6 +19,8 @@ CASES_DIR = ROOT / "tests" / "cases"
 
 # Five distance units take two cycles a pixel, so a row of a stripe takes 480
 ROW_CYCLES = 480
+
+# Run-length estimate
 STARTUP_CYCLES = 300
 FRAME_OVERHEAD = 1.08
 FRAME_LATENCY = 1000
@@ -40,7 +42,8 @@ class Case:
 
     def allocate(self, size, align):
         base = -(-self.next_address // align) * align
-        # leave one alignment unit free after every region
+
+        # Leave one alignment unit free after every region
         self.next_address = base + size + align
         if self.next_address > model.MEMORY_BYTES:
             raise ValueError(f"{self.name}: regions do not fit below 8 MiB")
@@ -63,7 +66,7 @@ class Case:
         self.memory.data[config.pixel_base:config.pixel_base + image.size] = image.tobytes()
 
     def put_priors(self, config, centers):
-        # Fill the ignored bits 63:46 and bytes 960..1023 of every row with noise.
+        # Fill the ignored bits 63:46 and bytes 960 to 1023 of every row with noise
         records = model.encode_centers(centers, np.zeros(len(centers), dtype=np.int64))
         for gy in range(config.rows):
             row = bytearray()
@@ -73,7 +76,7 @@ class Case:
             address = config.prior_base + model.CENTER_ROW_STRIDE * gy
             self.memory.data[address:address + len(row)] = row
 
-    # choreography
+    # Commands
 
     def word(self, value, last=False):
         self.commands.append((model.CMD_WORD_LAST if last else model.CMD_WORD, value))
@@ -133,28 +136,28 @@ def random_color(rng):
 
 
 def patch_image(rng, rows, patch=48, amplitude=4, slope=20):
-    """Color patches of varied size and shape with gentle gradients and noise."""
+    """Color patches of varied size and shape with gentle gradients and noise"""
     height = CELL * rows
     ys, xs = np.indices((height, WIDTH), dtype=np.int64)
     count = max(8, height * WIDTH // (patch * patch))
 
-    # pick the patch seeds
+    # Pick the patch seeds
     seeds = np.array([[rng.randrange(WIDTH), rng.randrange(height), rng.randrange(patch * patch)]
                       for _ in range(count)], dtype=np.int64)
     colors = np.array([random_color(rng) for _ in range(count)], dtype=np.int64)
     slopes = np.array([[rng.randrange(-slope, slope + 1) for _ in range(6)]
                        for _ in range(count)], dtype=np.int64)
 
-    # give every pixel to the nearest seed of a power diagram
+    # Give every pixel to the nearest seed of a power diagram
     owner = np.zeros((height, WIDTH), dtype=np.int64)
     nearest = np.full((height, WIDTH), np.iinfo(np.int64).max, dtype=np.int64)
-    for i, (sx, sy, bonus) in enumerate(seeds):
-        d = (xs - sx) ** 2 + (ys - sy) ** 2 - bonus
-        closer = d < nearest
+    for i, (seed_x, seed_y, bonus) in enumerate(seeds):
+        distance = (xs - seed_x) ** 2 + (ys - seed_y) ** 2 - bonus
+        closer = distance < nearest
         owner[closer] = i
-        nearest[closer] = d[closer]
+        nearest[closer] = distance[closer]
 
-    # shade each patch and add noise
+    # Shade each patch and add noise
     offset_x = xs - seeds[owner, 0]
     offset_y = ys - seeds[owner, 1]
     image = np.empty((height, WIDTH, 3), dtype=np.int64)
@@ -166,7 +169,7 @@ def patch_image(rng, rows, patch=48, amplitude=4, slope=20):
 
 
 def cell_image(rng, rows, amplitude=3):
-    """One random color a grid cell, with noise."""
+    """One random color a grid cell, with noise"""
     colors = np.array([random_color(rng) for _ in range(COLUMNS * rows)], dtype=np.int64)
     image = colors.reshape(rows, 1, COLUMNS, 1, 3)
     image = np.broadcast_to(image, (rows, CELL, COLUMNS, CELL, 3)).reshape(CELL * rows, WIDTH, 3)
@@ -202,7 +205,7 @@ def case_workload():
         case.put_pixels(config, image)
         case.put_priors(config, grid_priors(image, config.rows))
 
-    # full load over one frame
+    # Run full load over one frame
     case.config(0, full)
     case.throughput(True)
     case.start(0, 0x0101)
@@ -213,12 +216,12 @@ def case_workload():
     case.wait_frames(1)
     case.throughput(False)
 
-    # idle with the configuration held
+    # Idle with the configuration held
     case.window(IDLE_START)
     case.wait_cycles(4000)
     case.window(IDLE_END)
 
-    # start a frame of 7,680 scan cycles every 15,360 cycles on three streams
+    # Start a frame of 7,680 scan cycles every 15,360 cycles on three streams
     for stream, config in enumerate(half, start=1):
         case.config(stream, config)
     case.window(HALF_START)
@@ -236,7 +239,7 @@ def case_smallest():
     config = case.stream(rows=1, weight=24, passes=3)
     image = patch_image(case.rng, 1, patch=32).astype(np.int64)
 
-    # mark the frame edges with stripes, lines and corner blocks
+    # Mark the frame edges with stripes, lines and corner blocks
     image[:, 0:3] = [230, 60, 200]
     image[:, 3:5] = [20, 200, 70]
     image[:, WIDTH - 4:] = [35, 90, 40]
@@ -268,14 +271,14 @@ def case_height5():
         case.put_pixels(config, image)
         case.put_priors(config, grid_priors(image, config.rows))
 
-    # queue the second frame behind the first
+    # Queue the second frame behind the first
     case.config(4, first)
     case.config(1, second)
     case.start(4, 0x5005)
     case.start(1, 0x3003)
     case.wait_frames(2)
 
-    # a bad packet after both frames needs a free status place
+    # Send a bad packet after both frames, which needs a free status place
     case.packet([case.header(0x30, 2, 0)])
     case.end()
     return case
@@ -286,21 +289,21 @@ def case_empty():
     config = case.stream(rows=2, weight=12, passes=2)
     image = patch_image(case.rng, 2).astype(np.int64)
 
-    # make a flat region over the west 30 grid columns
+    # Make a flat region over the west 30 grid columns
     image[:, 0:480] = [60, 120, 140]
     image = np.clip(image + noise(case.rng, image.shape, 1), 0, 255).astype(np.uint8)
     centers = grid_priors(image, 2)
 
-    # give two flat-region centers a color that no pixel has
+    # Give two flat-region centers a color that no pixel has
     centers[label_of(0, 3), 0:3] = [250, 20, 240]
     centers[label_of(1, 10), 0:3] = [250, 20, 240]
 
-    # move centers far away, out of the frame and across it
+    # Move centers far away, out of the frame and across it
     centers[label_of(1, 25), 3:5] = [2047, 2047]
     centers[label_of(0, 44), 3:5] = [1200, 1000]
     centers[label_of(1, 100), 3:5] = [100, 31]
 
-    # stack one center on its west neighbor, so the tie leaves it empty at first
+    # Stack one center on its west neighbor, so the tie leaves it empty at first
     centers[label_of(0, 61)] = centers[label_of(0, 60)]
     centers[label_of(1, 71)] = centers[label_of(1, 70)]
 
@@ -318,20 +321,20 @@ def case_seams():
     config = case.stream(rows=2, weight=4, passes=2)
     image = patch_image(case.rng, 2).astype(np.int64)
 
-    # paint a strip across every tile boundary, one color per band
+    # Paint a strip across every tile boundary, one color per band
     strips = {}
-    for t in range(1, 8):
+    for tile in range(1, 8):
         for gy in range(2):
             color = random_color(case.rng)
-            strips[t, gy] = color
-            image[CELL * gy:CELL * (gy + 1), 240 * t - 20:240 * t + 20] = color
+            strips[tile, gy] = color
+            image[CELL * gy:CELL * (gy + 1), 240 * tile - 20:240 * tile + 20] = color
     image = np.clip(image + noise(case.rng, image.shape, 3), 0, 255).astype(np.uint8)
 
-    # swap the seam centers across the boundary, in the strip color
+    # Swap the seam centers across the boundary, in the strip color
     centers = grid_priors(image, 2)
-    for (t, gy), color in strips.items():
-        centers[label_of(gy, 15 * t - 1)] = color + [240 * t + 5, CELL * gy + 8]
-        centers[label_of(gy, 15 * t)] = color + [240 * t - 6, CELL * gy + 7]
+    for (tile, gy), color in strips.items():
+        centers[label_of(gy, 15 * tile - 1)] = color + [240 * tile + 5, CELL * gy + 8]
+        centers[label_of(gy, 15 * tile)] = color + [240 * tile - 6, CELL * gy + 7]
 
     case.put_pixels(config, image)
     case.put_priors(config, centers)
@@ -349,7 +352,7 @@ def case_config():
     case.put_pixels(first, image)
     case.put_priors(first, grid_priors(image, 2))
 
-    # the second configuration shares the pixels and prior centers
+    # Share the pixels and prior centers with a second configuration
     label_base = case.allocate(model.ROW_BYTES * CELL, model.PIXEL_ALIGN)
     center_base = case.allocate(model.CENTER_ROW_STRIDE, model.CENTER_ALIGN)
     second = model.StreamConfig(first.pixel_base, label_base, first.prior_base, center_base,
@@ -362,32 +365,40 @@ def case_config():
     case.config(0, first)
     case.start(0, 0x0C01)
 
-    # reconfigure stream 0 while its frame runs
+    # Reconfigure stream 0 while its frame runs
     case.junk = True
     case.config(0, second)
     start_header = model.header_word(model.OPCODE_START, 0, 1)
 
-    # bad opcode
+
+    # Send a bad opcode
     case.packet([case.header(0x30, 0, 1), 0x0C0F])
-    # stream 6, with a payload that looks like packets
+
+    # Send to stream 6, with a payload that looks like packets
     case.packet([case.header(model.OPCODE_CONFIG, 6, 5)] + [start_header, 0x0C0F] * 2 + [start_header])
-    # wrong length fields
+
+    # Send wrong length fields
     case.packet([case.header(model.OPCODE_CONFIG, 0, 4)] + bad_rows.payload()[0:3] + [start_header])
     case.packet([case.header(model.OPCODE_START, 0, 2), 0x0C0F, start_header])
-    # short packets, tlast early in the payload and on the header
+
+    # Send short packets, with tlast early in the payload and on the header
     case.packet([case.header(model.OPCODE_CONFIG, 0, 5)] + second.payload()[0:3])
     case.packet([case.header(model.OPCODE_START, 0, 1)])
-    # long packet, whose extra word is a header that must be discarded
+
+    # Send a long packet, whose extra word is a header that must be discarded
     case.packet([case.header(model.OPCODE_START, 0, 1), 0x0C0F, start_header])
-    # grid rows and passes out of range, R = 0 on a stream then started
+
+    # Configure grid rows and passes out of range, and start a stream configured with R = 0
     case.config(0, bad_rows)
     case.config(0, many_rows)
     case.config(0, no_passes)
     case.config(4, bad_rows)
     case.start(4, 0x0C0F)
-    # never configured
+
+    # Start a stream that was never configured
     case.start(5, 0x0C0F)
 
+    # Start stream 0 again once its first frame is done
     case.wait_frames(1)
     case.start(0, 0x0C02)
     case.wait_frames(2)
@@ -424,10 +435,11 @@ def case_reset():
     case.wait_cycles(3000)
     case.reset(8)
 
-    # rerun the same frame at once
+    # Rerun the same frame at once
     case.config(2, config)
     case.start(2, 0x0A02)
 
+    # Run a frame of one pass
     # A single pass leaves the pass parities, ring bases and queue pointers away from their reset values.
     single = case.stream(rows=1, weight=20, passes=1)
     image = patch_image(case.rng, 1)
@@ -437,14 +449,14 @@ def case_reset():
     case.start(4, 0x0A03)
     case.wait_frames(2)
 
-    # reset for one cycle once the engine is idle and its gates are closed
+    # Reset for one cycle once the engine is idle and its gates are closed
     case.wait_cycles(200)
     case.reset(1)
 
-    # the reset drops the configuration, so this START is rejected
+    # Send a START that is rejected, because the reset dropped the configuration
     case.start(4, 0x0A04)
 
-    # rerun the single pass into new label and center regions
+    # Rerun the single pass into new label and center regions
     moved = replace(single,
                     label_base=case.allocate(model.ROW_BYTES * CELL, model.PIXEL_ALIGN),
                     center_base=case.allocate(model.CENTER_ROW_STRIDE, model.CENTER_ALIGN))
@@ -463,7 +475,7 @@ def case_bandturn():
     image = cell_image(case.rng, rows).astype(np.int64)
     colors = image[CELL // 2::CELL, CELL // 2::CELL].copy()
 
-    # paint pixels near band turns and at the frame end in a random candidate's color
+    # Paint pixels near band turns and at the frame end in a random candidate's color
     height = CELL * rows
     mixed = [y for y in range(height) if y % CELL < 4 or y % CELL >= 12]
     mixed = [y for y in mixed if y >= 12]
@@ -492,12 +504,12 @@ def case_extremes():
     heavy = case.stream(rows=1, weight=255, passes=1)
     light = case.stream(rows=1, weight=1, passes=1)
 
-    # exact flat patches with no noise, so w = 0 gives ties everywhere
+    # Paint exact flat patches with no noise, so w = 0 gives ties everywhere
     image = patch_image(case.rng, 1, patch=160, amplitude=0, slope=0)
     case.put_pixels(flat, image)
     case.put_priors(flat, grid_priors(image, 1))
 
-    # full-scale checkers, and white pixels far from black centers off the frame
+    # Paint full-scale checkers, and white pixels far from black centers off the frame
     ys, xs = np.indices((CELL, WIDTH))
     image = np.zeros((CELL, WIDTH, 3), dtype=np.uint8)
     for c in range(3):
@@ -508,7 +520,7 @@ def case_extremes():
     case.put_pixels(heavy, image)
     case.put_priors(heavy, centers)
 
-    # prior centers below and beside the frame
+    # Put prior centers below and beside the frame
     image = patch_image(case.rng, 1)
     centers = grid_priors(image, 1)
     centers[0::2, 4] += 600
@@ -516,7 +528,7 @@ def case_extremes():
     case.put_pixels(light, image)
     case.put_priors(light, centers)
 
-    # queue three frames at once, so the third START waits for a queue place
+    # Queue three frames at once, so the third START waits for a queue place
     case.config(3, flat)
     case.config(4, heavy)
     case.config(5, light)
@@ -524,7 +536,7 @@ def case_extremes():
     case.start(4, 0x0000)
     case.start(5, 0x8001)
 
-    # packets behind the waiting START fill the command port while it is held
+    # Fill the command port with packets behind the waiting START while it is held
     case.config(0, light)
     case.config(1, heavy)
     case.wait_frames(3)
@@ -540,22 +552,22 @@ CASES = [case_workload, case_smallest, case_height5, case_empty, case_seams,
 
 def seam_counts(traces):
     """Pixels won by seam centers in pass 0, west and east of the tile
-    boundaries, and the fewest that one seam center wins on one side."""
+    boundaries, and the fewest that one seam center wins on one side"""
     labels = traces[0][1][0]["labels"]
     xs = np.broadcast_to(np.arange(WIDTH), labels.shape)
     totals = [0, 0]
     fewest = labels.size
-    for t in range(1, 8):
-        for gx in (15 * t - 1, 15 * t):
+    for tile in range(1, 8):
+        for gx in (15 * tile - 1, 15 * tile):
             won = labels % COLUMNS == gx
-            for side, pixels in enumerate((won & (xs < 240 * t), won & (xs >= 240 * t))):
+            for side, pixels in enumerate((won & (xs < 240 * tile), won & (xs >= 240 * tile))):
                 totals[side] += int(pixels.sum())
                 fewest = min(fewest, int(pixels.sum()))
     return totals[0], totals[1], fewest
 
 
 def turn_winners(traces):
-    """Distinct candidate positions won in the rows around band turns."""
+    """Distinct candidate positions won in the rows around band turns"""
     _, trace = traces[0]
     labels = trace[-1]["labels"]
     ys, xs = np.indices(labels.shape)
@@ -605,7 +617,7 @@ def frame_cycles(config):
 
 
 def estimate_cycles(commands):
-    """Rough run length in cycles, from the scan time of each frame."""
+    """Rough run length in cycles, from the scan time of each frame"""
     parser = model.CommandParser()
     now = STARTUP_CYCLES
     busy_until = now

@@ -31,8 +31,8 @@ def one_pixel_frame(rows, x, y, color):
 # Arithmetic
 
 def test_tie_goes_to_lower_candidate():
-    # Pixel in cell 1 halfway between centers 0 and 1 of equal color: both
-    # give D = 0 + 32 * 8**2 / 32 = 64, and candidate 3 (west) beats 4.
+    # Put a pixel in cell 1 halfway between centers 0 and 1 of equal color
+    # Both give D = 0 + 32 * 8**2 / 32 = 64, and candidate 3 (west) beats 4.
     centers = flat_centers(1)
     centers[0] = [100, 128, 128, 16, 8]
     centers[1] = [100, 128, 128, 32, 8]
@@ -42,13 +42,14 @@ def test_tie_goes_to_lower_candidate():
     labels, best = model.assign(one_pixel_frame(1, 24, 8, pixel[0:3]), centers, 32)
     assert labels[8, 24] == 0 and best[8, 24] == 64
 
-    # one pixel nearer to center 1 breaks the tie
+    # Break the tie with center 1 one pixel nearer
     centers[1, 3] = 31
     assert model.assign_pixel(pixel, centers, 1, 32) == (1, 49)
 
 
 def test_tie_at_largest_distance():
-    # White pixel, black centers off the frame: D = 195075 + 1036335 for all.
+    # Put a white pixel against black centers off the frame
+    # Every candidate gives D = 195075 + 1036335.
     centers = flat_centers(1)
     centers[0:3] = [0, 0, 0, 2047, 2047]
     pixel = (255, 255, 255, 20, 3)
@@ -64,7 +65,7 @@ def test_dx_and_dy_saturate():
     assert model.distance(pixel, (50, 50, 50, 254, 0), 32) == 254 * 254
     assert model.distance(pixel, (50, 50, 50, 3, 1000), 32) == 9 + 255 * 255
 
-    # the vector path saturates the same way
+    # Check that the vector path saturates the same way
     centers = flat_centers(1, (50, 50, 50))
     centers[0, 3:5] = [2047, 2047]
     centers[1, 3:5] = [2047, 2047]
@@ -74,16 +75,16 @@ def test_dx_and_dy_saturate():
 
 def test_weight_product_is_truncated():
     same = (10, 20, 30)
-    # Sxy = 26: 5 * 26 / 32 = 4.06 gives 4
+    # Truncate 5 * 26 / 32 = 4.06 to 4 (Sxy = 26)
     assert model.distance(same + (5, 1), same + (0, 0), 5) == 4
-    # Sxy = 29: 1 * 29 / 32 gives 0 and 3 * 29 / 32 = 2.72 gives 2
+    # Truncate 1 * 29 / 32 to 0 and 3 * 29 / 32 = 2.72 to 2 (Sxy = 29)
     assert model.distance(same + (5, 2), same + (0, 0), 1) == 0
     assert model.distance(same + (5, 2), same + (0, 0), 3) == 2
-    # Sxy = 32: exactly 1
+    # Give 1 with Sxy = 32
     assert model.distance(same + (4, 4), same + (0, 0), 1) == 1
-    # largest product: 255 * 130050 / 32 = 1036335.94
+    # Take the largest product (255 * 130050 / 32 = 1036335.94)
     assert model.distance(same + (0, 0), same + (255, 255), 255) == 1036335
-    # w = 0 leaves color only
+    # Leave color only with w = 0
     assert model.distance((13, 20, 30, 0, 0), same + (255, 255), 0) == 9
 
 
@@ -108,15 +109,15 @@ def test_update_means_and_empty_center():
 
     new, count = model.update(pixels, labels, centers)
 
-    # L 10.5, a 200.5, b 7.5, x 0.5 and y 0 round up to 11, 201, 8, 1, 0
+    # Round L 10.5, a 200.5, b 7.5, x 0.5 and y 0 up to 11, 201, 8, 1 and 0
     assert new[0].tolist() == [11, 201, 8, 1, 0]
     assert count[0] == 2
 
-    # every other pixel went to center 5
+    # Check that every other pixel went to center 5
     assert count[5] == 16 * WIDTH - 2
     assert new[5, 3] == model.rounded_mean(16 * sum(range(WIDTH)) - 1, 16 * WIDTH - 2)
 
-    # centers without pixels keep every field
+    # Check that centers without pixels keep every field
     assert count[7] == 0 and new[7].tolist() == [99, 98, 97, 2047, 2047]
     assert new[8].tolist() == centers[8].tolist()
 
@@ -139,7 +140,7 @@ def test_vector_assign_matches_pixel_loop():
         label, dist = model.assign_pixel(pixel, centers, rows, weight)
         assert (labels[y, x], min(best[y, x], 1023)) == (label, dist)
 
-    # corners have four candidates, edges six
+    # Count four candidates at the corners and six at the edges
     assert len(model.candidate_cells(0, 0, rows)) == 4
     assert len(model.candidate_cells(119, 1, rows)) == 4
     assert len(model.candidate_cells(50, 0, rows)) == 6
@@ -200,10 +201,10 @@ def test_malformed_packet(name, words):
     feed(parser, config_words(0, rows=5))
     events = feed(parser, words)
 
-    # exactly one BAD_PACKET carrying the header bits
+    # Expect one BAD_PACKET carrying the header bits
     assert [event for event in events if event] == [bad(words[0])]
 
-    # nothing applied, and the next word is a header again
+    # Check that nothing was applied and that the next word is a header again
     assert parser.configs[0].rows == 5
     assert 3 not in parser.configs
     assert feed(parser, start_words(0, 7))[-1][0:3] == ("start", 0, 7)
@@ -214,11 +215,11 @@ def test_discard_runs_to_tlast():
     feed(parser, config_words(0))
     start = start_words(0, 9)
 
-    # a bad header discards words that look like packets
+    # Discard words that look like packets after a bad header
     events = feed(parser, [model.header_word(0x11, 0, 5)] + start + start)
     assert [event for event in events if event] == [bad(model.header_word(0x11, 0, 5))]
 
-    # a long packet discards through the next tlast
+    # Discard a long packet through the next tlast
     header = model.header_word(model.OPCODE_START, 0, 1, 0x55)
     assert parser.feed(header, False) is None
     assert parser.feed(1, False) == bad(header)
@@ -226,7 +227,7 @@ def test_discard_runs_to_tlast():
     assert parser.feed(start[1], True) is None
     assert feed(parser, start)[-1][0:3] == ("start", 0, 9)
 
-    # a header with tlast and a wrong opcode makes one record and discards nothing more
+    # Send a header with tlast and a wrong opcode, which makes one record and discards nothing more
     assert parser.feed(model.header_word(0, 0, 0, 1), True) == bad(model.header_word(0, 0, 0, 1))
     assert feed(parser, start)[-1][0:3] == ("start", 0, 9)
 
@@ -270,7 +271,7 @@ def test_frame_writes_and_layouts():
     memory, config, pixels, centers = small_frame(rows=2, passes=2)
     model.run_frame(memory, config)
 
-    # labels once a pixel, centers 30 beats a row, row tails untouched
+    # Check the writes (labels once a pixel, centers 30 beats a row, row tails untouched)
     label_beats = range(config.label_base // 32, config.label_base // 32 + 2 * 16 * 180)
     center_beats = [config.center_base // 32 + 32 * gy + i for gy in range(2) for i in range(30)]
     assert memory.written == set(label_beats) | set(center_beats)
@@ -278,7 +279,7 @@ def test_frame_writes_and_layouts():
         tail = config.center_base + 1024 * gy + 960
         assert memory.read(tail, 64) == b"\x5A" * 64
 
-    # pass 1 reads pass 0's centers from the center base
+    # Check that pass 1 reads pass 0's centers from the center base
     trace = []
     memory, config, pixels, centers = small_frame(rows=2, passes=2)
     model.run_frame(memory, config, trace)
@@ -286,13 +287,13 @@ def test_frame_writes_and_layouts():
     pass0, count0 = model.update(pixels, first["labels"], first["centers"])
     assert trace[1]["centers"].tolist() == pass0.tolist()
 
-    # center (gy, gx) at base + 1024 gy + 8 gx with its count
+    # Read center (gy, gx) at base + 1024 gy + 8 gx with its count
     final, count = model.update(pixels, trace[1]["labels"], trace[1]["centers"])
     gy, gx = 1, 7
     raw = int.from_bytes(memory.read(config.center_base + 1024 * gy + 8 * gx, 8), "little")
     assert raw == int(model.encode_centers(final[[120 * gy + gx]], count[[120 * gy + gx]])[0])
 
-    # label record of pixel (x, y) at 3 (1920 y + x), label in 13:0, dist in 23:14
+    # Read the label record of pixel (x, y) at 3 (1920 y + x), label in 13:0 and dist in 23:14
     for x, y in [(0, 0), (1919, 0), (777, 13), (1919, 31)]:
         raw = int.from_bytes(memory.read(config.label_base + 3 * (1920 * y + x), 3), "little")
         pixel = tuple(int(v) for v in pixels[y, x]) + (x, y)
@@ -339,7 +340,7 @@ def test_records_order_reset_and_errors():
     commands += [(model.CMD_WAIT_FRAMES, 1), (model.CMD_END, 0)]
     records = engine.run(commands)
 
-    # the reset drops the first frame and the configuration
+    # Check that the reset drops the first frame and the configuration
     assert records == [
         model.bad_packet_record(start_words(1, 0)[0]),
         model.bad_packet_record(model.header_word(0x77, 0, 0)),

@@ -5,6 +5,8 @@ import sys
 
 # Take the tile count and the output file from the command line
 tiles = int(sys.argv[1])
+
+# Declare the ports, and place the spine's scan_en buffers, clock gate and SRAM
 lines = [
     "module slic_engine (clk, rst_n, scan_en, scan_in, scan_out, data_in, data_out);",
     " input clk;",
@@ -58,6 +60,7 @@ for c in range(tiles):
         f" BUFx4_ASAP7_75t_R scan_out_buf_{c} (.A(seg_{c}_q2),\n    .Y(scan_out[{c}]));",
     ]
 
+# Write the netlist
 lines += [" assign data_out = seg_0_q2;", "endmodule", ""]
 with open(sys.argv[2], "w") as handle:
     handle.write("\n".join(lines))

@@ -8,7 +8,7 @@ from collections import OrderedDict
 
 
 def net_names(module):
-    """Names of every net bit, the width and offset of every name."""
+    """Names of every net bit, the width and offset of every name"""
     names = {}
     shapes = {}
     for name, net in module["netnames"].items():
@@ -47,7 +47,7 @@ def all_one(values):
 
 
 def evaluate(bit, forced, drivers, memo):
-    """Value of a bit with the forced bits set and every other source unknown."""
+    """Value of a bit with the forced bits set and every other source unknown"""
     if bit in ("0", "1"):
         return int(bit)
     if not isinstance(bit, int):
@@ -102,6 +102,8 @@ def evaluate(bit, forced, drivers, memo):
 def main():
     if len(sys.argv) < 5:
         raise SystemExit("usage: reset_registers.py NETLIST.json TOP OUTPUT.vh RESET_NET...")
+
+    # Read the netlist
     netlist, top, output = sys.argv[1:4]
     patterns = sys.argv[4:]
     module = json.load(open(netlist))["modules"][top]
