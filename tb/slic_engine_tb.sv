@@ -250,7 +250,7 @@ module slic_engine_tb;
     return 1'b0;
   endfunction
 
-  // Settings from plusargs and the run name
+  // Read the settings from plusargs and the run name
   task automatic read_settings();
     reg [63:0] hash;
     if (!$value$plusargs("test=%s", test_name))
@@ -347,9 +347,11 @@ module slic_engine_tb;
              test_name, case_dir, high_ps, low_ps, seed, back_pressure);
   endtask
 
-  // Case files into memory
+  // Load the case files into memory
   task automatic load_case();
     string path;
+
+    // Clear the memory and mark every beat unlisted
     for (integer i = 0; i < DRAM_BEATS; i = i + 1) begin
       dram[i] = '0;
       expected[i] = '1;
@@ -358,11 +360,13 @@ module slic_engine_tb;
     path = {case_dir, "/memory.hex"};
     $readmemh(path, dram);
 
-    // Mark unlisted beats as all ones
-    // No label or center beat can be all ones, since a label is at most 8999 and bits 63:58 of a center are 0.
+    // Read the expected image
+    // Unlisted beats stay all ones. No label or center beat can be all ones, since a label is at most 8999
+    // and bits 63:58 of a center are 0.
     path = {case_dir, "/expected.hex"};
     $readmemh(path, expected);
 
+    // Read the command lines up to the first all-ones line
     for (integer i = 0; i < COMMAND_LINES; i = i + 1)
       commands[i] = '1;
     path = {case_dir, "/commands.hex"};
@@ -371,6 +375,7 @@ module slic_engine_tb;
     while (command_count < COMMAND_LINES && commands[command_count] != '1)
       command_count = command_count + 1;
 
+    // Read the expected status records
     for (integer i = 0; i < STATUS_LINES; i = i + 1)
       status_expected[i] = '1;
     path = {case_dir, "/status.hex"};
@@ -382,6 +387,7 @@ module slic_engine_tb;
     $display("bench: %0d command lines, %0d status records expected", command_count, status_count);
   endtask
 
+  // Drive the clock with the run's high and low times
   task automatic run_clock();
     forever begin
       #(high_ps / 1000.0) clk = 1'b1;
@@ -389,6 +395,7 @@ module slic_engine_tb;
     end
   endtask
 
+  // Print the verdict and stop
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
     if (total_errors() == 0) begin
@@ -470,7 +477,7 @@ module slic_engine_tb;
     end
   endtask
 
-  // Pixel rate of the power windows, from the read beats inside each
+  // Measure the pixel rate of the power windows from the read beats inside each
   reg [63:0] window_start_cycle;
   reg [63:0] window_start_beats;
 
@@ -512,7 +519,7 @@ module slic_engine_tb;
     end
   endtask
 
-  // Time whole passes: from the first to the last pixel beat inside the window
+  // Time whole passes from the first to the last pixel beat inside the window
   task automatic mark_throughput(input [63:0] value);
     real pixels;
     real rate;
@@ -533,7 +540,7 @@ module slic_engine_tb;
     end
   endtask
 
-  // Memory compare against the expected image
+  // Compare the memory with the expected image
   task automatic compare_memory();
     integer mismatches;
     integer listed;
@@ -582,6 +589,7 @@ module slic_engine_tb;
     end
   endtask
 
+  // Check that the engine is idle, then compare the memory
   task automatic end_run();
     if (m_sts_tvalid) begin
       driver_errors = driver_errors + 1;
@@ -1090,7 +1098,7 @@ module slic_engine_tb;
     last_w <= w_fields;
     last_sts <= m_sts_tdata;
 
-    // Watchdog
+    // Stop a stalled or runaway run
     idle_cycles <= (activity || !driver_waiting) ? 0 : idle_cycles + 1;
     if (idle_cycles > stall_limit) begin
       check_errors = check_errors + 1;

@@ -262,6 +262,7 @@ static std::string plusarg(VerilatedContext& context, const char* name) {
 }
 
 int main(int argc, char** argv) {
+    // Read the plusargs
     auto context = std::make_unique<VerilatedContext>();
     context->commandArgs(argc, argv);
     context->traceEverOn(true);
@@ -273,8 +274,9 @@ int main(int argc, char** argv) {
         return 2;
     }
 
-    // Send the bench's output to the log and read it back after every time step.
-    // The window markers then open and close the activity count at the step that printed them.
+    // Send the bench's output to the log
+    // The log is read back after every time step, so the window markers open and close the activity
+    // count at the step that printed them.
     if (!freopen(log_path.c_str(), "w", stdout)) {
         fprintf(stderr, "power_sim: error, cannot write %s\n", log_path.c_str());
         return 2;
@@ -285,6 +287,7 @@ int main(int argc, char** argv) {
         return 2;
     }
 
+    // Build the bench and its window markers
     auto top = std::make_unique<Vbench>(context.get(), "bench");
     const double units_per_ns = std::pow(10.0, -9 - context->timeprecision());
     const std::regex marker("^FIGURE ([a-z]+)_(start|end)_ns ([0-9.]+)");
@@ -297,6 +300,7 @@ int main(int argc, char** argv) {
     const uint64_t report_step = static_cast<uint64_t>(10000 * units_per_ns);
     const auto wall_start = std::chrono::steady_clock::now();
 
+    // Run the bench one time slot at a time
     while (!context->gotFinish()) {
         const uint64_t now = context->time();
         top->eval();
@@ -377,6 +381,7 @@ int main(int argc, char** argv) {
         context->time(top->nextTimeSlot());
     }
 
+    // Judge the run
     top->final();
     fflush(stdout);
     if (window.trace) fail("window " + window.name + " has no end marker");

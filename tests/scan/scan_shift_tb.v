@@ -102,6 +102,7 @@ module scan_shift_tb;
     end
   endtask
 
+  // Clear the counts, then run both passes
   initial begin
     reported_shift = 0;
     reported_capture = 0;
@@ -131,6 +132,7 @@ module scan_shift_tb;
       end
     end
 
+    // Report each chain's counts
     for (chain = 0; chain < CHAINS; chain = chain + 1)
       $display("scan_shift_tb: chain %0d checked %0d bits, %0d mismatches, %0d of %0d captured bits differ from the reference",
                chain, checked[chain], errors[chain], differ[chain], captured[chain]);

@@ -94,6 +94,7 @@ module reset_xcheck_tb;
     .m_sts_tlast(m_sts_tlast)
   );
 
+  // Run the core clock at 0.889 ns
   always #0.4445 clk = ~clk;
 
   // Gather the control outputs of the engine and of every tile
@@ -232,12 +233,16 @@ module reset_xcheck_tb;
     checked = 0;
     frames_done = 0;
     rejections = 0;
+
+    // Hold the first reset
     $display("reset_xcheck: reset held for %0d cycles", reset_cycles);
     rst_n = 1'b0;
     for (cycle = 0; cycle < reset_cycles; cycle = cycle + 1)
       @(posedge clk);
     #0.1 rst_n = 1'b1;
     $display("reset_xcheck: reset released at %0.3f ns", $realtime);
+
+    // Watch the control outputs for 400 cycles
     for (cycle = 0; cycle < 400; cycle = cycle + 1) begin
       @(negedge clk);
       checked = checked + 1;
@@ -254,6 +259,8 @@ module reset_xcheck_tb;
       if (cycle % 100 == 99)
         $display("reset_xcheck: %0d cycles checked, %0d errors", checked, errors);
     end
+
+    // Judge the first reset's register values
     take_reset_record;
     $display("reset_xcheck: first reset, %0d of %0d registers with a reset checked, %0d missed their reset values",
              checked_registers, RESET_REGISTERS, missed_registers);
@@ -305,6 +312,7 @@ module reset_xcheck_tb;
     if (checked_registers != RESET_REGISTERS || missed_registers != 0)
       errors = errors + 1;
 
+    // Print the verdict
     if (errors == 0)
       $display("reset_xcheck: PASS, no control output unknown in %0d cycles after reset, every register with a reset at its reset value after both resets",
                checked);

@@ -1,9 +1,6 @@
 # Bad floorplan case
 
-# Build a small tile whose scan pins lie on the north edge
-# The floorplan check must fail on it. Every other tile rule holds: 58% utilization, a 2:1
-# outline, the interfaces in order from west to east and the clock and reset in the middle.
-# Run with: openroad -exit tests/cases/floorplan_bad/generate.tcl
+# Read the kit's LEFs
 set here [file dirname [file normalize [info script]]]
 set kit $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $kit/asap7_tech_1x_201209.lef
@@ -43,6 +40,9 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
 }
 
 # Put the pins on the south edge in interface order, except the scan pins
+# The scan pins go on the north edge, where the floorplan check must fail on them. Every other tile
+# rule holds: 58% utilization, a 2:1 outline, the interfaces in order from west to east and the
+# clock and reset in the middle.
 foreach {name x} {ctl_tile 0.6 pix_valid 1.5 clk 3.6 rst_n 3.9 ctr_req_valid 4.5 flush_valid 5.3 res_valid 6.0} {
     place_pin -pin_name $name -layer M5 -pin_size {0.024 0.192} -force_to_die_boundary -location [list $x 0]
 }
@@ -65,4 +65,6 @@ foreach {name kind y} {VDD POWER 1.6 VSS GROUND 2.7} {
     $pin setPlacementStatus FIRM
 }
 
+# Write the DEF beside this script
+# Run openroad -exit tests/cases/floorplan_bad/generate.tcl to write it again.
 write_def $here/slic_tile.def
