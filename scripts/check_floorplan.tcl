@@ -29,6 +29,7 @@ proc verdict {name passed detail} {
     }
 }
 
+# Measure shapes and layers
 proc microns {value} {
     return [format %.3f [ord::dbu_to_microns $value]]
 }

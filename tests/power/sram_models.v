@@ -1,5 +1,6 @@
 // SRAM macros for simulation
 
+// Replace the kit's SRAM models
 // The kit's models OR a write into the old word and drive X on the read port while the macro is
 // disabled. These replace the word on a write and hold the last word read, so that idle SRAMs add
 // no toggles to the logic they drive. A read returns the word from before the edge, as in the kit.
