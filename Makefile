@@ -99,6 +99,7 @@ print-engine-synth:
 .PHONY: image-tile image-engine view-tile view-engine
 IMAGE_STAGE ?= 3_place
 IMAGE_VARIANT ?= base
+# Write a picture of a level's layout
 # The picture is cut to 32 colours so that it stays small enough to keep with a run record.
 image-tile image-engine: image-%:
 	QT_QPA_PLATFORM=offscreen $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/slic_$*/config.mk run \
