@@ -94,7 +94,7 @@ module reset_xcheck_tb;
     .m_sts_tlast(m_sts_tlast)
   );
 
-  // Run the core clock at 0.889 ns
+  // Run the core clock at a 0.889 ns period
   always #0.4445 clk = ~clk;
 
   // Gather the control outputs of the engine and of every tile

@@ -40,9 +40,9 @@ foreach inst [lsort -dictionary [lmap inst [$block getInsts] {$inst getName}]] {
 }
 
 # Put the pins on the south edge in interface order, except the scan pins
-# The scan pins go on the north edge, where the floorplan check must fail on them. Every other tile
-# rule holds: 58% utilization, a 2:1 outline, the interfaces in order from west to east and the
-# clock and reset in the middle.
+# The scan pins go on the north edge, so the floorplan check must fail on this tile. Every other
+# tile rule holds: 58% utilization, a 2:1 outline, the interfaces in order from west to east and
+# the clock and reset in the middle.
 foreach {name x} {ctl_tile 0.6 pix_valid 1.5 clk 3.6 rst_n 3.9 ctr_req_valid 4.5 flush_valid 5.3 res_valid 6.0} {
     place_pin -pin_name $name -layer M5 -pin_size {0.024 0.192} -force_to_die_boundary -location [list $x 0]
 }
