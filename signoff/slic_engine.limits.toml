@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-# Own logic synthesized to about 44,000 cells with five distance units per tile, and the ceiling is twice that
+# Own logic synthesized to about 44,000 cells with five distance units per tile; the ceiling is twice that
 cells = 88000
 
 [limits]
@@ -72,7 +72,7 @@ figure = "bench_throughput_gpix_s"
 # Three streams at ten passes (3 x 1920 x 1200 x 60 x 10 = 4.147 Gpixel/s), the rate of five distance units
 min = 4.15
 
-# Outline frozen at RTL freeze (532.44 x 266.22 um)
+# Outline frozen at RTL freeze: 532.44 x 266.22 um
 [[goal]]
 figure = "die_area_um2"
 min = 141745

@@ -22,7 +22,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# Outline frozen at RTL freeze (128.52 x 62.64 um)
+# Outline frozen at RTL freeze: 128.52 x 62.64 um
 [[goal]]
 figure = "die_area_um2"
 min = 8050
