@@ -32,7 +32,7 @@ Each pass has two steps:
    value.
 
 Pass 0 starts from the prior centers in DRAM. Pass ``p + 1`` uses only the
-centers written by pass ``p``. Passes never mix.
+centers written by pass ``p``, so passes never mix.
 
 Arithmetic
 ----------
@@ -64,12 +64,12 @@ Winner
 ~~~~~~
 
 The candidates of a pixel in cell ``(gx, gy)`` are numbered row-major from
-the north-west: candidate ``k`` is the center of cell
+the north-west. Candidate ``k`` is the center of cell
 ``(gx + k mod 3 - 1, gy + k / 3 - 1)``, so 0 is north-west, 4 is the pixel's
 own cell and 8 is south-east. The order is the same whichever way the scan
 runs. Candidates outside the frame are skipped. The winner is the candidate
-with the lowest ``D``; on a tie the lower ``k`` wins. The pixel's result is
-the winner's label and ``dist``.
+with the lowest ``D``, and of two equal candidates the lower ``k`` wins. The
+pixel's result is the winner's label and ``dist``.
 
 Update
 ~~~~~~
@@ -92,14 +92,15 @@ Sum         Bits          Largest value (2,304 pixels in 3 x 3 cells)
 Throughput
 ----------
 
-The engine takes 8 pixels per cycle at its peak with nine distance units a
-tile. The tile parameter ``DIST_UNITS`` sets the number of distance units,
-5 to 9, and below 9 a pixel takes two cycles. The parameter is set to the
-value whose synthesized tile comes nearest the planned 26,000 cells, which
-is 5 (30,880 cells, against 42,539 at 9, with the flow's settings). The
-engine then peaks at 4.5 Gpixel/s and serves three streams of 1920 x 1200 at
-60 fps with ten passes, which need 3 x 1920 x 1200 x 60 x 10 = 4.147
-Gpixel/s. The throughput goal is therefore at least 4.15 Gpixel/s, and the
+With nine distance units a tile, the engine takes 8 pixels per cycle at its
+peak. You set the number of units with the tile parameter ``DIST_UNITS``
+(5 to 9), and below 9 a pixel takes two cycles. The parameter is set to 5,
+the value whose synthesized tile comes nearest its planned size with the
+flow's settings (see Levels). At 9 the tile synthesizes to 42,539 cells.
+
+At five units the engine peaks at 4.5 Gpixel/s. Three streams of
+1920 x 1200 at 60 fps with ten passes need 3 x 1920 x 1200 x 60 x 10 =
+4.147 Gpixel/s, so the throughput goal is at least 4.15 Gpixel/s, and the
 row, band and pass overheads must stay under 7.8% of the scan time. The
 testbench measures the sustained rate over whole passes (``FIGURE
 throughput_gpix_s``).
@@ -110,21 +111,21 @@ Architecture
 Levels
 ~~~~~~
 
-============ =============== ========= ===================== ===================================
-Level        Module          Copies    Cells (planned)       Contents
-============ =============== ========= ===================== ===================================
-Tile         ``slic_tile``   8         26,000                logic only, hardened once
-Engine       ``slic_engine`` 1         44,000 of its own     spine logic, 14 SRAMs, eight tiles
-============ =============== ========= ===================== ===================================
+============ =============== ====== ================ =========== ======== =================================
+Level        Module          Copies Cells (planned)  Synthesized Limit    Contents
+============ =============== ====== ================ =========== ======== =================================
+Tile         ``slic_tile``   8      26,000           30,880      52,000   logic only, hardened once
+Engine       ``slic_engine`` 1      44,000 of its    43,326      88,000   spine logic, 14 SRAMs, eight
+                                    own                                   tiles
+============ =============== ====== ================ =========== ======== =================================
 
-The planned sizes came from the first estimate. The tile synthesizes to
-30,880 cells and the engine's own logic to 43,326 (buffers, ties, SRAMs and
-tiles aside), of which 14,291 are registers, so the engine is planned at
-about 44,000 cells of its own. No function was cut or added for the count.
-The size limits are 52,000 for the tile and 88,000 for the engine's own
-logic. The engine's cells by RTL module are listed below, as counted by
-``scripts/synth_census.py`` on the synthesized netlist (logic is counted with
-the first register, SRAM, port or tile that it feeds).
+The tile's planned size is the first estimate. The engine's is its
+synthesized count of its own logic (buffers, ties, SRAMs and tiles aside),
+of which 14,291 cells are registers, and no function was cut or added for
+it. The engine's cells by RTL module are listed below. You can count them
+again with ``scripts/synth_census.py`` on the synthesized netlist, which
+gives each logic cell to the first register, SRAM, port or tile that it
+feeds.
 
 ======================== ======== ========= ======================================
 Module                   Cells    Registers Unit
@@ -158,6 +159,9 @@ engine ports and tiles   741      0         inverters at the ports and tile inpu
 **Total**                43,326   14,291
 ======================== ======== ========= ======================================
 
+Stripes
+~~~~~~~
+
 Tile ``t`` owns pixel columns ``240 t`` to ``240 t + 239``, which are grid
 columns ``15 t`` to ``15 t + 14``. Its candidates span grid columns
 ``15 t - 1`` to ``15 t + 15``, so the centers of columns ``15 t - 1`` and
@@ -167,19 +171,24 @@ columns ``15 t`` to ``15 t + 14``. Its candidates span grid columns
 Scan order
 ~~~~~~~~~~
 
-All tiles scan their stripes together in serpentine order: even rows west to
+All tiles scan their stripes together in serpentine order, even rows west to
 east and odd rows back. A band is the 16 rows of one grid row. Every band
-starts and ends at the west edge of the stripe. A tile's window holds the
-centers of grid rows ``g - 1`` to ``g + 1`` while it scans band ``g``, and of
-the three grid columns around the pixel's cell.
+starts and ends at the west edge of the stripe. While a tile scans band
+``g``, its window holds the centers of grid rows ``g - 1`` to ``g + 1`` in
+the three grid columns around the pixel's cell. The window changes at these
+events:
 
-* Crossing a grid column: the column that leaves is flushed (three partial
-  sums) and the prefetched column becomes active.
-* Row turn: nothing changes in the window. Only the prefetched column is
-  reloaded for the new direction.
-* Band turn: the north row of three is flushed and a new south row of three
-  is loaded. The other six partial sums go on.
-* Pass end: all nine are flushed.
+==================== ==========================================================
+Event                Window
+==================== ==========================================================
+grid column crossed  The column that leaves is flushed (three partial sums),
+                     and the prefetched column becomes active.
+row turn             Nothing changes in the window. Only the prefetched column
+                     is reloaded for the new direction.
+band turn            The north row of three is flushed and a new south row of
+                     three is loaded. The other six partial sums go on.
+pass end             All nine are flushed.
+==================== ==========================================================
 
 A tile crosses 14 grid columns in each row, so each row costs 14 x 3 = 42
 flushes and 42 center loads a tile, and a band turn 3 more of each.
@@ -190,23 +199,50 @@ Tile units
 ============== ========================================================================
 Unit           Function
 ============== ========================================================================
-pixel buffer   holds two pixel words and issues one pixel a cycle (one per two
-               cycles below 9 distance units); counts row, column and band
+pixel buffer   holds two pixel words, issues one pixel a cycle (one per two cycles
+               below 9 distance units) and counts row, column and band
 center window  9 active centers and a prefetched column of 3, with a loaded flag per
-               slot; asks the spine for each empty slot
+               slot, and a request to the spine for each empty slot
 distance units ``DIST_UNITS`` copies of the distance pipeline
 winner select  lowest ``D`` of the valid candidates, ties to the lower index
 partial sums   9 register sets (L, a, b, x, y, count), one per active candidate, by
-               slot; a flushed set is cleared in the cycle in which it is captured
+               slot, where a flushed set is cleared in the cycle in which it is
+               captured
 flush queue    flushes waiting for a spine credit, marked with the last-of-row bit
 result gather  eight records packed into one word, in pixel order, in label passes only
 tile control   pass parameters, candidate-valid at the frame edges, clock gate enables
 ============== ========================================================================
 
-The partial-sum select and add is a loop of one cycle: the winner slot is
-registered before it, and the loop is one adder per field behind a candidate
-mux. A slot that is flushed and reused in the same cycle takes the new pixel
-into a zero sum. A pixel never waits for a flush.
+Tile pipeline
+~~~~~~~~~~~~~
+
+A pixel passes nine register stages. Every stage has a clock gate of its
+own, which opens only when a pixel or a pass-end token enters the stage.
+
+====== ================ ==========================================================
+Stage  Unit             Work
+====== ================ ==========================================================
+0      pixel buffer     issue the pixel to the distance units, which read the
+                        window's centers
+1      distance units   absolute differences, ``dx`` and ``dy`` saturated
+2      distance units   squares
+3      distance units   ``Slab`` and ``Sxy``
+4      distance units   ``w * Sxy`` in two products, one for each half of ``w``
+5      distance units   ``D``, or the largest value for a candidate outside the frame
+6      winner select    compares within each row of three candidates
+7      winner select    lowest of each row, then the three rows compared
+8      winner select    the winner, as a one-hot slot
+====== ================ ==========================================================
+
+Below nine units a pixel passes stages 0 to 5 twice, each time for part of
+its candidates. The distances of the first phase are held until the second
+phase's arrive, and the winner stages take the pixel once. The pass-end
+flushes travel the same stages as tokens, behind the last pixel.
+
+The partial-sum select and add after stage 8 is a loop of one cycle. The
+winner slot is registered ahead of it, and the loop is one adder per field
+behind a candidate mux. A slot that is flushed and reused in the same cycle
+takes the new pixel into a zero sum. A pixel never waits for a flush.
 
 Engine units
 ~~~~~~~~~~~~
@@ -216,16 +252,16 @@ Unit               Function
 ================== =====================================================================
 AXI read feeder    pixel and center reads on one AR channel, the 256-to-192-bit
                    gearbox (3 beats give 4 pixel words) and the read ordering rule
-pixel row buffer   two halves of 192 bits x 256, one row each; a half fills while the
-                   other feeds the tiles
+pixel row buffer   two halves of 192 bits x 256, one row each, where a half fills while
+                   the other feeds the tiles
 pixel broadcast    one word a cycle to one tile, round robin, by tile credits
-center store       two banks of 256 x 64 (by grid-column parity), four grid rows; it
-                   answers tile requests on two lanes
+center store       two banks of 256 x 64 (by grid-column parity) holding four grid rows,
+                   which answer tile requests on two lanes
 flush arbiter      takes flushes from the eight tiles and routes each to its bank
-accumulator banks  four banks of 256 x 128, a ring of eight center rows; read, add and
-                   write back with same-entry forwarding
-center update      five serial dividers; reads each entry, writes it back as zero,
-                   and writes new centers to the write drain
+accumulator banks  four banks of 256 x 128 holding a ring of eight center rows, with
+                   read, add and write back and same-entry forwarding
+center update      five serial dividers, which read each entry, write it back as zero
+                   and send new centers to the write drain
 result collector   result words from the tiles into the label buffer
 label buffer       two halves of 192 bits x 256, one row of results each
 AXI write drain    label bursts (last pass) and center bursts (every pass)
@@ -264,9 +300,9 @@ The store holds four grid rows. Row ``gy`` of a pass is in place
 ``(cbase + gy) mod 4``, where ``cbase`` advances by ``R`` at the end of every
 pass, like the ring base. A center is in bank ``gx mod 2`` at address
 ``60 q + gx / 2`` (``q`` the place). A row is loaded from DRAM only into a
-free place, and stays until its update is done, because an empty center keeps
-its old value. A tile request for a row that is not yet loaded waits, and the
-tile stalls at its next crossing or band start.
+free place, and it stays until its update is done, because an empty center
+keeps its old value. A tile request for a row that is not yet loaded waits,
+and the tile stalls at its next crossing or band start.
 
 Rates at 8 pixels a cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,8 +329,9 @@ Memories
 All 14 SRAMs are in the spine, each behind a wrapper (``slic_sram_256x128``,
 ``slic_sram_256x64``) around the platform macros ``fakeram_256x128`` and
 ``fakeram_256x64``. These are single-port, have no write mask and have
-typical-corner views only, so timing through them carries the 10% derate of
-a typical-only view, and every figure that rests on them is an estimate.
+typical-corner views only. Timing through them therefore carries the 10%
+derate of a typical-only view, and every figure that rests on them is an
+estimate.
 
 =================== ============================= =========
 Function            Macros                        Count
@@ -316,56 +353,69 @@ shift    scan_clk     clk    10 ns     27 ps setup, 8 ps hold
 ======== ============ ====== ========= ===================
 
 There is one clock domain. ``rst_n`` is synchronous and active low. It is
-registered at the port, then registered again for the spine units and for the
-tiles; every tile registers it twice more. No register has an asynchronous
-reset, because the kit's scan flops have none. Every clock gate's enable
-includes the local reset, and the reset and ``ctl_`` edge registers of the
-tile are not gated, so the synchronous reset reaches every flop, also from a
-pulse of one cycle while every gate is closed.
+registered at the port and then registered again for the spine units and for
+the tiles, and every tile registers it twice more. No register has an
+asynchronous reset, because the kit's scan flops have none. Every clock
+gate's enable includes the local reset, and the reset and ``ctl_`` edge
+registers of the tile are not gated. The synchronous reset therefore reaches
+every flop, also from a pulse of one cycle while every gate is closed.
+
+Scan
+----
 
 Full scan is used. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``
 by case analysis, and every clock gate's test enable is ``scan_en``.
-``scan_en`` and ``clk`` are never registered at a boundary. Engine chain ``c``
-runs through the four chains of tile ``c`` and then the engine's own segment
-``c``, so each tile's ``scan_in[0]`` stays on the engine's ``scan_in[c]`` as
-in the RTL.
+``scan_en`` and ``clk`` are never registered at a boundary.
 
 Scan is inserted by the flow, not in the RTL. Before placement every flop
 (``DFFHQNx1``) is rebuilt as the kit's ``SDFHx1`` with the same clock, data
-and output, and its ``SE`` on ``scan_en``. The kit's scan flop has only the
-inverted output ``QN``, so every flop inverts the chain. After global
-placement the flops are stitched by location: they are grouped by the clock
+and output, and with its ``SE`` on ``scan_en``. The kit's scan flop has only
+the inverted output ``QN``, so every flop inverts the chain. After global
+placement the flops are stitched by location. They are grouped by the clock
 gate that drives them, the groups follow each other from west to east, and
 each group is walked in a snake of 2.16 um bands. A link between two gate
-groups crosses two branches of the clock tree and needs hold buffers, so the
-grouping keeps those links few.
+groups crosses two branches of the clock tree and needs hold buffers, so a
+chain crosses between branches only at the ends of a group.
 
 ================ ======= ========================================================
 Level            Chains  Content
 ================ ======= ========================================================
 ``slic_tile``    4       5,129 flops, cut into four equal parts (1,282 or 1,283)
-``slic_engine``  8       tile ``c``'s four chains in order, then segment ``c``:
-                         the spine flops of the column and half of the spine
-                         nearest tile ``c``, ending at ``scan_out[c]``
+``slic_engine``  8       tile ``c``'s four chains in order, then segment ``c``
+                         (the spine flops of the column and half of the spine
+                         nearest tile ``c``), ending at ``scan_out[c]``
 ================ ======= ========================================================
 
-The RTL ties each tile's ``scan_out[k]`` to ``scan_in[k]`` and the engine
+The RTL ties each tile's ``scan_out[k]`` to ``scan_in[k]``, and the engine
 connects the tile chains in series. The flow cuts these connections and puts
 the flops between them, so the ports are the same in the RTL and the netlist.
+Each tile's ``scan_in[0]`` stays on the engine's ``scan_in[c]`` as in the
+RTL.
+
+Each engine chain crosses from a tile branch to the spine once, from tile
+``c``'s last chain into spine segment ``c``. A lockup latch (transparent
+while the tile's clock tap is low) is placed at a crossing whose skew at the
+fast corner exceeds the link's hold margin, with the 5% derate counted on the
+clock paths that the two ends do not share. That margin is the
+clock-to-output and wire less the hold time, 8 ps of uncertainty and 8 ps of
+margin. A latch gives the link half a period of hold margin and costs no
+shift cycle.
 
 Power
 -----
 
 Each tile gates its pipeline stages, center registers, partial sums and
 result gather. Every one of those enables also requires the tile's root
-condition: the tile is in reset, holds pixels, requests, flushes or results,
-or sees a pixel word, a center answer, a credit or a result request arrive at
-its edge registers. Pipeline enables are computed a stage early and
-registered. The reset term of every enable comes straight from the reset
-register of the registers behind the gate, never through another register. Operands are isolated by holding a stage's input registers,
-never by gates inside the distance units. The result gather is gated off in
-every pass but the last. The spine gates each unit on its own activity, and the units of the frame
-datapath also on the run condition (see Clock trees).
+condition, which holds while the tile is in reset, holds pixels, requests,
+flushes or results, or sees a pixel word, a center answer, a credit or a
+result request arrive at its edge registers. Pipeline enables are computed a
+stage early and registered. The reset term of every enable comes straight
+from the reset register of the registers behind the gate, never through
+another register. Operands are isolated by holding a stage's input
+registers, not by gates inside the distance units. The result gather is
+gated off in every pass but the last. The spine gates each unit on its own
+activity, and the units of the frame datapath also on the run condition (see
+Clock trees).
 
 ================================= =========================================
 Target                            Limit
@@ -379,13 +429,13 @@ SLVT cells                        at most 28%
 Full load is three streams at their full frame rate, which keeps the engine
 at 92% of its peak with five distance units. The half-load window is
 therefore three streams sent in alternate bursts, so that the tiles are busy
-half the time. The testbench prints each window's pixel rate: in the
+half the time. The idle window has the clock running and the configuration
+held, with no frame. The testbench prints each window's pixel rate. In the
 workload the full-load window runs at 4.491 Gpixel/s (99.8% of the 4.5
 Gpixel/s peak) and the half-load window at 2.250 Gpixel/s (50.0%). The
-workload fails when its full-load window runs under 99% of the peak,
-because with no back-pressure a tile stalls only for a center row that is
-not loaded yet. The idle window has the clock running and the
-configuration held, with no frame.
+workload fails when its full-load window runs under 99% of the peak, because
+with no back-pressure a tile stalls only for a center row that is not loaded
+yet.
 
 SRAM power is taken as 4 mW per 256x128 and 2.5 mW per 256x64 at full rate,
 47 mW in all.
@@ -399,88 +449,104 @@ records in runs/).
 Tile
 ~~~~
 
-At five distance units the tile synthesizes to 30,880 cells and 4,063 um² of
-cell area, of which 5,129 flops. The scan swap adds 0.073 um² a flop
-(``SDFHx1`` for ``DFFHQNx1``), so the tile starts placement with 4,437 um². At
-58% starting utilization the core needs 7,650 um². It is 126.36 x 60.48 um
-(2,340 sites by 224 rows), about 2:1 so that the engine keeps 2:1 around a
-taller spine (see Engine). Four rows of margin on every side give a die of
-128.52 x 62.64 um. Nine distance units would need 42,539 cells and about
-5,900 um² with scan, so a die of about 148 x 72 um.
+With five distance units the tile synthesizes to 4,063 um² of cell area and
+5,129 flops. The scan swap adds 0.073 um² a flop (``SDFHx1`` for
+``DFFHQNx1``), so the tile starts placement with 4,437 um². At 58% starting
+utilization the core needs 7,650 um². It is 126.36 x 60.48 um (2,340 sites by
+224 rows), about 2:1, so that the engine keeps 2:1 around a taller spine (see
+Engine). Four rows of margin on every side give a die of 128.52 x 62.64 um.
+Nine distance units would need about 5,900 um² with scan, and so a die of
+about 148 x 72 um.
 
 Every pin is on the south edge, which faces the spine. The tile has about 660
 signal pins (pixel word 192, result word 192, flush record 102, center lanes
 108, and the rest), so the edge carries about six pins a micron, on the
 vertical layers M3 and M5. The pins are grouped by interface from west to
-east: ``ctl_``, ``pix_``, ``ctr_``, ``flush_``, ``res_`` and ``scan_``, with
-``clk`` and ``rst_n`` near the middle. The tile routes on M1 to M6. Its grid
-is M1 and M2 rails with M5 and M6 straps, and its power pins are the M6
-straps.
+east (``ctl_``, ``pix_``, ``ctr_``, ``flush_``, ``res_`` and ``scan_``), with
+``clk`` and ``rst_n`` near the middle. The tile routes on M1 to M6.
 
 Engine
 ~~~~~~
 
-The four tiles of a row and three channels of 6 um set the width:
-4 x 128.52 + 3 x 6 = 532.1 um. Two tile rows and a spine of 140.94 um set the
-height, so the engine is 532.44 x 266.22 um (141,746 um², 2.0:1). Tiles 0 to 3
-form the north row in R0 and tiles 4 to 7 the south row in MX, so every pin
-edge faces the spine. The spine holds the 14 SRAMs upright in one row
-(16.72 um wide, 84 um high for a 256x128, and two 256x64 stacked in one
-column), 11 columns in all. From west to east it holds the AXI port
-registers, the pixel row buffer, the label buffer, the center store, the four
-accumulator banks and the command and status logic. Data therefore enters at
-the west edge, flows to the tiles and back, and flushes converge on the
-middle of the spine.
+The four tiles of a row and three channels of 6 um set the width, 4 x 128.52
++ 3 x 6 = 532.1 um. Two tile rows and a spine of 140.94 um set the height, so
+the engine is 532.44 x 266.22 um (141,746 um², 2.0:1). Tiles 0 to 3 form the
+north row in R0 and tiles 4 to 7 the south row in MX, so every pin edge
+faces the spine. The spine holds the 14 SRAMs upright in one row (16.72 um
+wide, 84 um high for a 256x128, and two 256x64 stacked in one column), 11
+columns in all. From west to east it holds the AXI port registers, the pixel
+row buffer, the label buffer, the center store, the four accumulator banks
+and the command and status logic. Data therefore enters at the west edge,
+flows to the tiles and back, and flushes converge on the middle of the
+spine.
 
 The spine's height is set by routing, not by cell area. The SRAMs block M1 to
 M4, so along the spine the buses between the west ports, the SRAMs and the
 tiles (the pixel and result words of eight tiles, 192 bits each, and eight
 flush records) run on M2 and M4 above and below the SRAM row and on M6 over
-it. With the planned 100 um spine global routing overflowed on those layers
-after placement; at about 140 um it routed with a few hundred overflows
+it. With the planned 100 um spine, global routing overflowed on those layers
+after placement. At about 140 um it routed with a few hundred overflows
 (runs/engine_spine140.rst). The tiles were made wider and lower to keep the
 outline at 2:1.
+
+Power grid
+----------
+
+Both levels have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch. The
+tile's grid ends on M6, and its M6 straps are its power pins.
 
 The engine routes signals on M1 to M7. The SoC reserves every third M7 track
 across the whole outline, so the engine blocks those tracks for routing, and
 its grid's M7 via stacks stay on the other tracks at minimum width. M8 and M9
-carry power only: 1.6 um straps in pairs, M9 every 20 um and M8 every 10 um.
-The M8 pairs are twice as dense as M9 because the minimum-width M7 between an
-M8 strap and the tiles' or the spine's M6 carries most of the static drop, and
-the outermost M8 pairs stay at least 4 um inside the north and south edges,
-where the tiles' edge straps cut the M7 via stacks short.
+carry power only, in 1.6 um straps in pairs, M9 every 20 um and M8 every
+10 um, and the M9 straps are the engine's power pins. The M8 pairs are twice
+as dense as M9 because the minimum-width M7 between an M8 strap and the
+tiles' or the spine's M6 carries most of the static drop. The outermost M8
+pairs stay at least 4 um inside the north and south edges, where the tiles'
+edge straps cut the M7 via stacks short.
+
+The static IR drop is limited to 3% per rail in all. Because the drops of the
+two levels add, the 3% is shared as 0.6% inside a tile and 2.4% from the
+bumps to the tile pins. The tile's first routed grid dropped 0.37%.
 
 Clock trees
-~~~~~~~~~~~
+-----------
+
+Gating
+~~~~~~
 
 The design is gated at one level. Every clock gate stands next to the
 registers that it clocks and takes the free clock, so no gate drives another
-gate, in the tile or in the engine. A condition that used to gate a whole
-unit from the top of the tree is folded into each of the unit's gate
-enables. In the tile, the root condition (see Power) is ANDed into every
-gate's enable, and the registers that
-had only the root gate keep it as a leaf gate of their own. In the engine,
-the run condition (a frame queued or in flight, up to its
-completion record, which follows the last write response) is registered a cycle early
-in the spine I/O and ANDed into the enables of the read feeder, pixel
-buffer, label buffer and write drain, whose plain registers and SRAM clocks
-get a leaf gate on it. Its reset term comes from the reset port register, a
-stage ahead of the registers' own reset, because a term registered from the
-same reset would open the gates a cycle late and a one-cycle reset would
-miss a register behind a closed gate.
+gate, in the tile or in the engine. A condition that would gate a whole unit
+from the top of the tree is folded into each of the unit's gate enables
+instead. In the tile, the root condition (see Power) is ANDed into every
+gate's enable, and registers that would sit behind the root gate alone get it
+as a leaf gate of their own.
 
-The first routed build had a gate at the root of each level and showed why
-this matters (runs/engine_grt_4.rst). The tree builder clocks a gate that
-drives other gates at the top of its branch, so the spine I/O's run gate was
-clocked about 640 ps ahead of the reset register that launched its enable,
-and that path missed setup by 179 ps after the tree and by 359 ps after
-global routing. The tile's two levels gave it 391 to 437 ps of insertion,
-and every picosecond of it was added to every spine register, which sat 740
-to 1,019 ps after the clock port.
+In the engine, the run condition holds while a frame is queued or in flight,
+up to its completion record, which follows the last write response. It is
+registered a cycle early in the spine I/O and ANDed into the enables of the
+read feeder, pixel buffer, label buffer and write drain, and their plain
+registers and SRAM clocks get a leaf gate on it. Its reset term is taken from
+the reset port register, a stage ahead of the registers' own reset. A term
+registered from the same reset would open the gates a cycle late, and a
+one-cycle reset would then miss a register behind a closed gate.
+
+Root gates are avoided because the tree builder clocks a gate that drives
+other gates at the top of its branch. With a gate at the root of each level
+(runs/engine_grt_4.rst), the spine I/O's run gate was clocked about 640 ps
+ahead of the reset register that launched its enable, and that path missed
+setup by 179 ps after the tree and by 359 ps after global routing. The tile's
+two levels gave it 391 to 437 ps of insertion, all of which was added to
+every spine register, and the spine registers sat 740 to 1,019 ps after the
+clock port.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
 
 Every figure below is for the slow corner unless a row says otherwise. The
-fast corner runs at about two thirds of the slow delays (run 3 of the
-engine's tree: 551 to 764 ps against 830 to 1,106 ps, 0.66 to 0.69).
+fast corner runs at about two thirds of the slow delays (0.66 to 0.69 in run
+3 of the engine's tree, 551 to 764 ps against 830 to 1,106 ps).
 
 =============================== =============== ==========================================
 Item                            Target          Derivation
@@ -508,92 +574,111 @@ The routed tile of one gate level (runs/tile_route_3.rst) has 281.9 to
 skew, against 391 to 437 ps with two levels. That misses the 260 ps target by
 about 39 ps. The tree builder balances every gated branch against the
 deepest one, and the largest gates drive 193 flops each (the pixel buffer's
-entries), so splitting those gates is the next step to try. Which branch
+entries). Splitting those gates is the next change to try, but which branch
 sets the depth has not been traced.
+
+Tile tree
+~~~~~~~~~
 
 The tile's tree starts at ``clk`` on the spine-facing edge and ends on 5,129
 flops. The edge registers that sit on no gate are balanced against the gated
-branches by the builder's delay chain, and the flow takes buffers off the
-end of that chain until the port registers' mean sits about 15 ps ahead of
-the overall mean in the placement estimate, because routing along the pin
-edge adds about 30 ps there.
+branches by the builder's delay chain. The flow takes buffers off the end of
+that chain until the port registers' mean sits about 15 ps ahead of the
+overall mean in the placement estimate, because routing along the pin edge
+adds about 30 ps there.
+
+Tile timing views
+~~~~~~~~~~~~~~~~~
+
+The engine sees a tile through its timing view. The view's arcs run from the
+clock pin, so they contain the tile's own tree, and the flow takes the tile
+insertion delay as the middle of the shortest and longest clock path in the
+view.
+
+The views are written by ``write_timing_model``, which indexes their tables
+by output load only. A view therefore times the tile at the input edge of
+the session that wrote it, whatever edge the engine brings. The slow view is
+written with a 120 ps transition at every data input, and every input of each
+view carries a ``max_transition`` of 120 ps, which the engine's repair and
+its sign-off hold. The fast view keeps ideal edges, the early case for hold.
+Run 9's flat timing had found a 700 ps edge at tile 7's input that the view
+timed at least 232 ps better. The engine's ECO upsizes the drivers of tile
+inputs whose slew exceeds 108 ps.
+
+Engine tree
+~~~~~~~~~~~
 
 The engine's tree is built from the data flow, not by the tree builder
-alone (runs/engine_cts_2.rst). The tiles and SRAMs leave the clock net
-while the builder makes the tree of the spine's registers and clock gates.
-The tiles then get a trunk of their own: five repeater stages from the west
-clock port along the spine's center line to the engine's center, then an H
-of equal branches to the four tile columns, each column tap driving the
-north and the south tile, so that the eight tile pins arrive together.
+alone (runs/engine_cts_2.rst). The tiles and SRAMs leave the clock net while
+the builder makes the tree of the spine's registers and clock gates. The
+tiles then get a trunk of their own. It runs through five repeater stages
+from the west clock port along the spine's center line to the engine's
+center, and then through an H of equal branches to the four tile columns.
+Each column tap drives the north and the south tile, so the eight tile pins
+arrive together.
 
-A tile's insertion is accounted for at its clock pin through its timing
-view. The view's arcs run from the pin, so they contain the tile's own tree,
-and the flow takes the tile insertion delay as the middle of the shortest
-and longest clock path in the view. Delay stages at the center, on the side
-that is early, set the spine's registers one tile insertion delay after the
-tile pins. The register tree's top moves from the builder's wire repeaters
-to the same center. Each SRAM joins the tree of its own clock, through a
-clock buffer of its own beside its clock pin, at the net whose arrival lies
-nearest to 75 ps ahead of the registers that write it.
+Delay stages at the center, on the side that is early, set the spine's
+registers one tile insertion delay after the tile pins. The register tree's
+top moves from the builder's wire repeaters to the same center. Each SRAM
+joins the tree of its own clock, through a clock buffer of its own beside its
+clock pin, at the net whose arrival lies nearest to 75 ps ahead of the
+registers that write it.
 
 The tree builder balances each gate's own branch but not the gates against
 each other. On run 6's tree the gates' register groups had means from 620 to
 811 ps on placement estimates, each group within about 10 ps, and the
 global-route spread and the hold repair followed from that. The tree step
 therefore finishes the tree itself, on placement estimates at the slow
-corner. It feeds every clock net whose sinks lie more than 70 um from the
-driver through lines of buffers at most 70 um apart, because an unbuffered
-wire's delay grows with the square of its length and the router's detours
-cost most there (runs/engine_cts_7.rst; this rule misses nets whose sinks
-lie close but whose total wire is long, runs/engine_grt_8.rst). It then halves every clock net whose driver and sinks span more than 60
-um (half perimeter), each half behind a buffer at its centre, until every
-net fits, because a wire's delay grows with the square of its span and one
-net of 17 sinks within 70 um of its driver took 227.7 ps on the global
-routes (runs/engine_grt_9.rst). It gives
-each clock net whose sinks see more than 50 ps of slew the
-largest buffer or gate as driver and cuts the register nets still over that
-into groups behind buffers of their own, and each tile pin gets a buffer
-beside it. It then balances the whole tree to one target, the 95th
-percentile of the register arrivals: a delay chain goes in front of each
-early branch (in front of a gate's clock pin first, so that the gate stays
-as early as its registers), the tile pins aim at one tile insertion delay
-before the target and the SRAMs at 75 ps before it. Registers that share a
-leaf net with later ones get a chain in front of their own clock pin.
+corner, in four steps:
 
-The global-route step splits
-every clock net whose registers see more than 55 ps of slew into groups of
-about eight, each behind a buffer of its own, then balances the tree again
-on the global routes and adds hold chains at the endpoints that still miss
-hold. Hold is fixed at its cause, the skew. The flow reports the hold
-buffers of every stage, and a repair that has not converged within about
-half an hour is stopped and its cause read.
+1. Far sinks. Every clock net whose sinks lie more than 70 um from the
+   driver is fed through lines of buffers at most 70 um apart
+   (runs/engine_cts_7.rst). An unbuffered wire's delay grows with the square
+   of its length, and the router's detours cost most there. This rule misses
+   nets whose sinks lie close but whose total wire is long
+   (runs/engine_grt_8.rst).
+2. Span. Every clock net whose driver and sinks span more than 60 um (half
+   perimeter) is halved, each half behind a buffer at its centre, until every
+   net fits. A wire's delay grows with the square of its span, and one net of
+   17 sinks within 70 um of its driver took 227.7 ps on the global routes
+   (runs/engine_grt_9.rst).
+3. Slew. Each clock net whose sinks see more than 50 ps of slew gets the
+   largest buffer or gate as driver, and the register nets still over that
+   are cut into groups behind buffers of their own. Each tile pin gets a
+   buffer beside it.
+4. Balance. The whole tree is balanced to one target, the 95th percentile of
+   the register arrivals. A delay chain goes in front of each early branch,
+   in front of a gate's clock pin first, so that the gate stays as early as
+   its registers. The tile pins aim at one tile insertion delay before the
+   target and the SRAMs at 75 ps before it. Registers that share a leaf net
+   with later ones get a chain in front of their own clock pin.
+
+The global-route step splits every clock net whose registers see more than
+55 ps of slew into groups of about eight, each behind a buffer of its own. It
+then balances the tree again on the global routes and adds hold chains at the
+endpoints that still miss hold. Hold is fixed at its cause, the skew. The
+flow reports the hold buffers of every stage. If a repair has not converged
+within about half an hour, stop it and find its cause.
+
+Reset register
+~~~~~~~~~~~~~~
 
 The spine's reset register is the one register that is clocked early on
 purpose. It drives the synchronous resets and the gate enables of the whole
-spine, about 14,000 pins behind some 740 ps of buffers and wire, and clocked
-with the others it has no time left for that net (run 8 missed setup by
-346 ps from it, runs/engine_grt_8.rst). The tree step therefore hangs it on
-the register tree's nearest net that arrives about 200 ps ahead of the
-balance target, and neither balance moves it. Its only input is the reset
-port register, a short path that takes the 200 ps from its setup slack. Its
+spine, about 14,000 pins behind some 740 ps of buffers and wire. Clocked with
+the others it has no time left for that net, and run 8 missed setup by 346 ps
+from it (runs/engine_grt_8.rst). The tree step therefore hangs it on the
+register tree's nearest net that arrives about 200 ps ahead of the balance
+target, and neither balance moves it. Its only input is the reset port
+register, a short path that takes the 200 ps from its setup slack. Its
 shortest reset paths lose the same 200 ps of hold slack at the slow corner
 (about 130 ps at the fast one), which the hold repair restores. The
 global-route step hangs it again about 200 ps ahead of the new target
 between its two balances, because the rest of the tree comes out later on
 the routes (in run 9 it ended 376 ps ahead at the fast corner).
 
-Scan chains are ordered by clock branch: the stitching groups flops by the
-gate that drives them, so a chain crosses between branches only at the ends
-of a group. Each engine chain crosses from a tile branch to the spine once,
-from tile ``c``'s last chain into spine segment ``c``. A lockup latch
-(transparent while the tile's clock tap is low) goes at a crossing whose
-skew at the fast corner, with the 5% derate on the clock paths that the two
-ends do not share, exceeds the link's hold margin: clock-to-output and wire
-less the hold time, 8 ps of uncertainty and 8 ps of margin. A latch
-gives the link half a period of hold margin and costs no shift cycle.
-
 Clock and budgets
-~~~~~~~~~~~~~~~~~
+-----------------
 
 ======================= ============ ===========================================
 Budget                  Value        Derivation
@@ -603,20 +688,16 @@ Setup uncertainty       27 ps        specification
 Tile input and output   400 ps       45% of the period on each side of the
                                      tile's edge registers
 Spine wire between      about 400 ps the period less the tile's own budget,
-registers                            uncertainty and clock-to-output; a wire of
-                                     up to 250 um with repeaters
+registers                            uncertainty and clock-to-output, enough
+                                     for a wire of up to 250 um with repeaters
 AXI ports               355 ps       NoC router adjacent
 Command and status      445 ps       scheduler across the die
 ======================= ============ ===========================================
 
-The static IR drop of 3% is shared as 0.6% inside a tile and 2.4% from the
-bumps to the tile pins, because the drops of the two levels add. The tile's
-first routed grid dropped 0.37%.
-
 RTL freeze
 ----------
 
-The RTL is frozen at commit 7d58917. The outlines are frozen with it:
+The RTL is frozen at commit 7d58917, and the outlines are frozen with it.
 
 ============ =============================== ============== ======================
 Level        Die (width x height)            Area           Core
@@ -627,21 +708,21 @@ Tile         128.52 x 62.64 um               8,050.5 um²    126.36 x 60.48 um
 
 The sign-off holds both outlines as goals (die area 141,745 to 141,747 um²
 for the engine and 8,050 to 8,051 um² for the tile). The engine reaches a
-global route without overflow on this outline
-(runs/engine_cts_2.rst). From the freeze on, an RTL change needs a reason
-from a report, a review or a failing test, and its commit names it.
+global route without overflow on this outline (runs/engine_cts_2.rst). After
+the freeze you must give every RTL change a reason from a report, a review or
+a failing test, and name that reason in its commit.
 
 Changes after the freeze:
 
-* ca11ccd, the spine I/O: the run gate's enable is ``~rst_n | busy``
+* ca11ccd, the spine I/O. The run gate's enable is ``~rst_n | busy``
   without ``start_valid``. The gate sits at the top of the clock tree, and
   ``start_valid`` from the command inlet at the east edge missed setup into
   it by 142.4 ps after the tree and 181.4 ps after global routing
   (runs/engine_cts_2.rst, runs/engine_route_1.rst). The datapath now gets its
-  first edge a cycle after a START is taken; the engine's bench (13 of 13)
-  and the four-state reset check pass on the change. The tile's RTL is
+  first edge a cycle after a START is taken. The engine's bench (13 of 13)
+  and the four-state reset check pass on the change, and the tile's RTL is
   unchanged.
-* 09e5c23, the spine I/O and the tile: clock gating has one level (see
+* 09e5c23, the spine I/O and the tile. Clock gating has one level (see
   Clock trees). The run gate was clocked at the top of its branch, about
   640 ps ahead of the register that launches its enable, and the enable
   missed setup by 179.2 ps after the tree (runs/engine_grt_4.rst). The
