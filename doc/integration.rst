@@ -29,6 +29,9 @@ Ports                                     Edge   Layers       Budget     Peer
 ``scan_en``, ``scan_in``, ``scan_out``    east   M4, M6       445 ps     test controller (10 ns in shift)
 ========================================= ====== ============ ========== ===================================
 
+In shift mode every port has a budget of 3 ns. The budgets are timed with a
+``BUFx2_ASAP7_75t_L`` driving every input and a load of 5 fF on every port.
+
 Pins alternate between M4 and M6 along the spine's height, 2 um inside the
 spine's edges. ``clk`` and ``rst_n`` sit on the spine's center line on the
 west edge.
@@ -41,11 +44,11 @@ There is one clock, ``clk``, at 1.125 GHz (889 ps) in functional mode and
 ``clk`` pin. Its insertion delay, from the pin to the mean of the port
 registers, is what your tree must balance against at the flops that talk to
 the engine. Give the engine's ``clk`` pin that much less latency than those
-flops. The Liberty views carry the insertion in their arcs, so a tool
-that times the engine from its views balances to it without further setting.
-The insertion per corner is given in the table below, from the sign-off
-of run 9 after its ECO (the engine is not signed off, so these figures
-will move).
+flops. The Liberty views carry the insertion in their arcs, so a tool that
+times the engine from its views balances to it without further setting.
+
+The table gives the insertion per corner from the sign-off of run 9 after
+its ECO. The engine is not signed off, so these figures will move.
 
 ======== ================= ===========================================
 Corner   Insertion, mean   Port registers farthest from the mean
@@ -72,14 +75,27 @@ most 300 cycles after ``rst_n`` is sampled high.
 Scan
 ----
 
-There are 8 chains, ``scan_in[c]`` to ``scan_out[c]``, each through the four
-chains of tile ``c`` and then a segment of spine flops near that tile. Every
-flop is the kit's scan flop with ``SE`` on ``scan_en`` and only the inverted
-output, so each flop inverts the chain. Hold ``scan_en`` at 1 and shift at
-10 ns or slower. Hold it at 0 in functional mode, where no path from
-``scan_in`` is timed for setup. ``scan_out`` is valid only in shift mode, and
-your logic must not sample it in functional mode. The test enable of every
-clock gate is ``scan_en``, which opens all gates while shifting.
+The engine has 8 chains, ``scan_in[c]`` to ``scan_out[c]``, with all scan
+ports on the east edge. Chain ``c`` runs through the four chains of tile
+``c`` in order and then through a segment of the spine flops nearest that
+tile.
+
+=============================== ==================================================
+Part of chain ``c``             Flops
+=============================== ==================================================
+tile ``c``, four chains         5,129 (1,282 or 1,283 a chain)
+spine segment ``c``             1,786 or 1,787 (one eighth of the spine's flops,
+                                as stitched in runs/engine_grt_4.rst)
+whole chain                     6,915 or 6,916
+=============================== ==================================================
+
+Every flop is the kit's scan flop with ``SE`` on ``scan_en`` and only the
+inverted output, so each flop inverts the chain. Hold ``scan_en`` at 1 and
+shift at 10 ns or slower. Hold it at 0 in functional mode, where no path from
+``scan_in`` or to ``scan_out`` is timed for setup. ``scan_out`` is valid only
+in shift mode, and your logic must not sample it in functional mode. The test
+enable of every clock gate is ``scan_en``, which opens all gates while
+shifting.
 
 Power
 -----
@@ -87,10 +103,19 @@ Power
 The engine has no power pins below M8. Its supplies are M8 and M9 straps of
 1.6 um in pairs, with M9 every 20 um (vertical) and M8 every 10 um
 (horizontal). The outermost M8 pairs lie 4 um inside the north and south
-edges. Connect the
-SoC's M9 or higher grid to the engine's M9 straps over the whole outline. The
-static IR drop budget of 3% is shared as 2.4% from the M9 straps to the tile
-pins and 0.6% inside a tile.
+edges. Note that the M8 straps are not pins over their length, because the
+engine's grid makes pins of its M9 straps only (``-pins M9`` in the engine's
+grid script), so your grid connects to the engine on M9. Connect the SoC's
+M9 or higher grid to the engine's M9 straps, 27 for each supply, over the
+whole outline.
+
+The feed points are the M9 straps. The sign-off's static IR analysis holds
+every M9 strap pin of a supply at its ideal voltage, so its figures assume
+that your grid feeds every strap. The static IR drop budget is 3% per rail,
+shared as 2.4% from the M9 straps to the tile pins and 0.6% inside a tile.
+
+Reserved M7 tracks
+~~~~~~~~~~~~~~~~~~
 
 The SoC reserves every third M7 track across the whole outline. The engine
 routes no signal on those tracks, and its own M7 via stacks stay on the
@@ -101,16 +126,19 @@ Workload power
 ~~~~~~~~~~~~~~
 
 ``make power-check`` runs the sign-off bench's workload on the gate-level
-netlists and reports power at TT with OpenSTA in three windows: full load
-(three streams at their full frame rate), idle (clock running, configuration
-held, no frame) and half load (three streams in alternate bursts). It reads
-the routed netlists with their extracted parasitics once both levels are
-routed, and the synthesized netlists without parasitics until then. The
-check fails when idle or half-load standard-cell power, taken against full
-load, exceeds its limit in the Admiral-SLIC specification (section Power).
-It also writes each window's power by
-level and group into ``build/power/power_groups.rpt``. The groups are those
-of OpenSTA's ``report_power``: registers, clock network (clock gates and the
+netlists and reports power at TT with OpenSTA in three windows:
+
+* full load, three streams at their full frame rate
+* idle, with the clock running, the configuration held and no frame
+* half load, three streams in alternate bursts
+
+It reads the routed netlists with their extracted parasitics once both
+levels are routed, and the synthesized netlists without parasitics until
+then. The check fails when idle or half-load standard-cell power, taken
+against full load, exceeds its limit in the Admiral-SLIC specification
+(section Power). It also writes each window's power by level and group into
+``build/power/power_groups.rpt``. The groups are those of OpenSTA's
+``report_power``, which are registers, clock network (clock gates and the
 tree's buffers and inverters), combinational logic and SRAM macros. The
 split must add up to the groups of ``report_power``, or the check fails.
 
@@ -144,21 +172,12 @@ load, 1.89 mW idle and 8.58 mW at half load, which are estimates too. The
 fakeram model gives the SRAMs 33.9 mW at full load, below the 47 mW taken for
 them in Estimates.
 
-Estimates
----------
-
-The SRAMs are the platform's fakeram macros, which have a typical timing and
-power view only. Their timing at SS and FF is the typical view with a
-derate of 10% instead of the 5% used for cells, and their power is taken as
-4 mW per 256x128 and 2.5 mW per 256x64 at full rate (47 mW in all). Every
-figure that includes an SRAM is therefore an estimate.
-
 Views
 -----
 
 ``make views`` writes the views of both levels into ``build/views/slic_tile/``
-and ``build/views/slic_engine/`` (``make views-tile`` and
-``make views-engine`` write one level). It reads the routed databases that
+and ``build/views/slic_engine/``, and ``make views-tile`` and
+``make views-engine`` write one level. It reads the routed databases that
 sign-off reads and does not run the flow. For the tile that is
 ``build/flow/results/asap7/slic_tile/eco/6_final.odb`` and for the engine
 ``build/flow/results/asap7/slic_engine/eco/6_final.odb``, each with its
@@ -188,11 +207,20 @@ extraction under the three corner names.
 Each timing model is written in an OpenROAD session with that corner's
 libraries alone, because with several corners loaded the fast model takes the
 slow delays and hides hold misses at the top. The models are written like the
-tile views that the engine is built with: from the flow constraints, which
-leave ``scan_en`` free so that one model holds the paths of both modes, and
-without the port driving cell, which ``write_timing_model`` would otherwise
-count into every arc. The tile's three models are the same files as its views
-in ``eco/views_6_final/``.
+tile views that the engine is built with. They come from the flow
+constraints, which leave ``scan_en`` free so that one model holds the paths
+of both modes, and they leave out the port driving cell, which
+``write_timing_model`` would otherwise count into every arc. The tile's three
+models are the same files as its views in ``eco/views_6_final/``.
+
+Note that ``write_timing_model`` indexes the tables of the tile's views by
+output load only, so a view times the tile at the input edge of the session
+that wrote it. The slow view is written with a 120 ps transition at every
+data input, and every input of each view carries a ``max_transition`` of
+120 ps, which the engine's repair and its sign-off hold. The fast view keeps
+ideal edges, the early case for hold. Run 9's flat timing had found a 700 ps
+edge at tile 7's input that the view timed at least 232 ps better. The
+engine's ECO upsizes the drivers of tile inputs whose slew exceeds 108 ps.
 
 The power report is ``report_power`` at typical with the ``func`` constraints
 and OpenSTA's default activities. It is not the power of a workload, which
@@ -212,9 +240,11 @@ when an M7 shape of the abstract or of the engine's layout lies in a
 corridor.
 
 The table gives what the abstracts showed when read back. The tile's figures
-come from its signed-off ECO database, the engine's from an older routed
-engine database (``base/6_final.odb``, SHA-256 beginning ``74a99c34``) that
-was built before the flow of this commit.
+come from its signed-off ECO database. The engine's come from an older
+routed engine database (``base/6_final.odb``, SHA-256 beginning
+``74a99c34``) that was built before the flow of this commit. That build came
+without a GDS, so the run that produced these figures reported the layout
+view missing and failed.
 
 ====================== ========================================= ================================================
 Item                   ``slic_tile``                             ``slic_engine``
@@ -232,13 +262,6 @@ Reserved M7 tracks     none                                      2,773, with no 
                                                                  corridors. Of the 12,599 M7 shapes of the layout
                                                                  read, none lies in a corridor
 ====================== ========================================= ================================================
-
-Note that the engine's M8 straps are not pins over their length, because the
-grid makes pins of its M9 straps only (``-pins M9`` in the engine's grid
-script), so your grid connects to the engine on M9.
-
-That older engine build came without a GDS, so the run that produced these
-figures reported the layout view missing and failed.
 
 Hand-off SDC
 ~~~~~~~~~~~~
@@ -278,10 +301,10 @@ Level           Mode     slow, early / late  fast, early / late  typical, early 
 The tile's two modes share their reference register, because every register
 is clocked in both. The slow file read at the fast corner would therefore
 shift the tile's port paths by 101 to 120 ps. The rest of each file is the
-constraints as OpenSTA's ``write_sdc`` writes them: the clock, its
-uncertainty, propagated clocks, case analysis on ``scan_en``, port loads and
-driving cells, the derates (10% on the SRAMs) and the false paths, with ports
-or pins of equal settings in one command.
+constraints as OpenSTA's ``write_sdc`` writes them, with ports or pins of
+equal settings in one command. These are the clock, its uncertainty,
+propagated clocks, case analysis on ``scan_en``, port loads and driving
+cells, the derates (10% on the SRAMs) and the false paths.
 
 Clock gates in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,3 +392,104 @@ worst hold path starts at ``scan_in[3]``, as in sign-off. The check shows
 that the hand-off SDC times the routed netlist as the original constraints
 do. It was run in OpenSTA only, so it does not show that your flow reads
 every command the same way.
+
+Estimates
+---------
+
+The SRAMs are the platform's fakeram macros, which have a typical timing and
+power view only. Their timing at SS and FF is the typical view with a
+derate of 10% instead of the 5% used for cells, and their power is taken as
+4 mW per 256x128 and 2.5 mW per 256x64 at full rate (47 mW in all). Every
+figure that includes an SRAM is therefore an estimate. In these notes and in
+the engine's sign-off these are:
+
+* the setup and hold slack of every path that starts or ends at an SRAM pin,
+  at SS and FF
+* the SRAM clock pins' place in the tree, 75 ps ahead of their writers for
+  the 50 ps of hold that the macros ask for
+* the SRAM column of the workload power table (33.89 mW at full load and
+  19.96 mW idle) and the SRAM power of ``make power-check`` on run 9's ECO
+  (44.2 mW at full load)
+* the engine's static IR drop (2.25% on VDD and 2.87% on VSS on run 9's ECO),
+  because the sign-off draws 4 mW and 2.5 mW from each macro
+* the engine's typical power report in the views
+
+Open misses
+-----------
+
+The engine is not signed off. Each check below is open on run 9 after its
+ECO (runs/engine_grt_9.rst), and its figures are those of the sign-off's
+pending list (``signoff/pending``). Run 10 adds the clock span rule and
+hangs the reset register ahead of the target again at global route, but its
+ECO and sign-off have not been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Check
+     - Limit
+     - Figure
+     - Cause
+   * - Setup slack
+     - no negative slack
+     - -101.7 ps at SS on 113 endpoints
+     - the sequencer's run register to a label buffer gate's enable
+   * - Hold slack
+     - no negative slack
+     - -127.8 ps at FF on 167 endpoints
+     - the early-clocked reset register to loader and request-queue
+       registers, left too early by the global routes
+   * - Slew
+     - 0.32 ns
+     - 50 pins over at SS, worst 0.6546 ns at
+       ``clkbuf_leaf_52_clk_regs/A``
+     - all on long nets of the register tree
+   * - Clocks
+     - port-register skew 44.45 ps, clock slew 60 ps at TT
+     - skew 177.2 ps at SS (6 of 732 port registers over), clock slew
+       68.8 ps at TT on 2 pins
+     - the reset port register at 982 ps against a mean of 805 ps. The
+       balance raises early registers to its target but cannot bring a late
+       one forward.
+   * - Static IR drop
+     - 2.4%
+     - VSS 2.87% (VDD passes at 2.25%), on the grid with M8 pairs every
+       10 um
+     - worst at the register tree's buffer ``clkbuf_2_0_0_clk_regs``
+   * - Routing
+     - no violation
+     - 3 M4 spacing violations at SRAM ``read_data[0]`` pins
+     - center store bank 0 and the label and pixel buffers' high halves,
+       left after 25 rounds of detailed routing
+   * - Flat timing
+     - no negative slack
+     - ``func`` slow setup -334.3 ps on 181 endpoints, ``func`` hold
+       -127.8 ps at FF, ``shift`` hold -127.7 ps at FF
+     - pixel data into tile 7's edge registers, where the wire from one
+       ``BUFx12f`` in the spine to the far tile's input takes about 740 ps
+       and its slow edge is timed only flat. The engine's sign-off found no
+       setup path worse than -101.7 ps on the same database. Hold is the
+       early-clocked reset register's.
+   * - Recorded figures
+     - as recorded
+     - setup -0.10173 ns, hold -0.12777 ns, 4 exceptions on 16 endpoints,
+       cell area 10,975 um2, against those recorded after
+       runs/engine_route_3.rst, and 11 bench figures never recorded
+     - the record predates run 9, and a sign-off run with ``--record`` on
+       the release build writes it
+   * - Idle power
+     - 15% of full load
+     - 16.73%
+     - the spine's clock network takes 7.30 mW of its 8.77 mW of
+       standard-cell power while idle (the ungated upper tree with its delay
+       chains and BUFx24 drivers), against 1.36 mW a tile
+   * - Half-load power
+     - 60% of full load
+     - 60.84%
+     - as for idle power
+
+The power ratios were taken on the final netlists of run 9's ECO and the
+tile with their SPEF at TT. The tile misses one target of the plan, which is
+not a sign-off limit. Its insertion delay is 298.7 ps on average against at
+most 260 ps (Admiral-SLIC specification, section Clock trees).
