@@ -4,9 +4,7 @@ Admiral-SLIC interface
 The engine ``slic_engine`` takes commands on an AXI4-Stream port, reads
 frames and centers from DRAM and writes labels, distances and centers back
 through one AXI4 master, and returns status records on a second stream.
-Its pixel work is done by eight copies of the tile ``slic_tile``. Everything
-that you can see at the ports of both levels is defined here, including the
-outcome wherever two requests meet on one address or resource. The
+Its pixel work is done by eight copies of the tile ``slic_tile``. The
 arithmetic that produces labels, distances and centers is given in the
 Admiral-SLIC specification (section Arithmetic, with its subsection Update).
 You can verify the engine from these two documents alone.
@@ -250,9 +248,10 @@ Bits     Field
 Centers
 ~~~~~~~
 
-Each center has one 64-bit record, stored low byte first. Grid row ``gy`` starts at
-``base + 1024 * gy``, and center ``(gy, gx)`` is at ``base + 1024 * gy + 8 * gx``.
-Bytes 960 to 1023 of each row are neither read nor written.
+Each center has one 64-bit record, stored low byte first. Grid row ``gy``
+starts at ``base + 1024 * gy``, and center ``(gy, gx)`` is at
+``base + 1024 * gy + 8 * gx``. Bytes 960 to 1023 of each row are neither read
+nor written.
 
 ======== ===================================================================
 Bits     Field
@@ -325,8 +324,8 @@ after it is sampled, and the tiles' logic four cycles after. From the second
 rising edge after ``rst_n`` is sampled low until the engine is ready again,
 every valid and ready output is 0 (``m_axi_arvalid``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``, ``s_cmd_tready``,
-``m_sts_tvalid``). A reset pulse must be at least 4 cycles long after power-up.
-Once the clock has run for that long, a pulse of one cycle resets every
+``m_sts_tvalid``). A reset pulse must be at least 4 cycles long after
+power-up. Once the clock has run for that long, a pulse of one cycle resets every
 register, also while the engine is idle with its clock gates closed.
 
 A reset ends every frame, queued START, stream configuration, status record
@@ -396,8 +395,7 @@ Window slots
 The tile holds nine active centers and one prefetched column of three. A slot
 number has the row place in bits 3:2 (``gy mod 3``) and the column place in
 bits 1:0, which is ``c mod 3`` for an active center or 3 for the prefetched
-column.
-The tile asks for a center only when its slot is empty, asks for each
+column. The tile asks for a center only when its slot is empty, asks for each
 center once, and asks only for centers inside the frame
 (``0 <= gy < R`` and ``0 <= gx < 120``). The spine answers every request
 exactly once, in any order, on either lane.
