@@ -1,13 +1,16 @@
 Design review
 =============
 
-Before design work the plan was given an independent review, made from the
-requirements and the plan alone. A second reading of the plan and the
-requirements found four more cases (S1 to S4), and the first placement of
-the engine showed one floorplan fault (F1), which changed the outlines. Each
-finding below was shown with a failing case. The table gives the fix and the
-test or run that checks it, so that you can rerun the tests of a finding
-whose fix you change. Bench runs are named by their ``+test=`` argument.
+Each finding below is a case in which the planned design would fail, shown
+with a failing case, together with its fix and the test or run that checks
+it. If you change a fix, rerun the tests of its finding. Bench runs are named
+by their ``+test=`` argument.
+
+The first findings come from an independent review of the plan before design
+work, made from the requirements and the plan alone. A second reading of the
+plan and the requirements found four more cases (S1 to S4), and the first
+placement of the engine showed one floorplan fault (F1), which changed the
+outlines.
 
 Findings
 --------
