@@ -26,7 +26,9 @@ path is within 30 ps::
     -128.4      2  scan_in[*] -> u_io.u_reader.u_inlet.capture_data[*]$_DFF_P_/SI
     -116.7      1  u_tile_4/scan_out[*] -> scan_out[*]
      -30.0      1  u_io.u_pixel.active$_SDFFE_PN0P_/QN -> u_io.u_pixel.frame[*]$_SDFFE_PN0P_/D
-     -27.0      2  u_io.u_command.u_inlet.u_queue.count[*]$_SDFF_PN0_/QN -> u_io.u_command.state[*]$_DFF_P_/D Global placement spent 27 routability iterations and ended at a
+     -27.0      2  u_io.u_command.u_inlet.u_queue.count[*]$_SDFF_PN0_/QN -> u_io.u_command.state[*]$_DFF_P_/D
+
+Global placement spent 27 routability iterations and ended at a
 weighted congestion of 1.32 (1.36 in the trial). A trial global route of
 the placed engine (``report_place``, five congestion iterations) left 238
 overflows, against 3,036 in the trial and 231,499 with the planned 100 um
@@ -86,4 +88,4 @@ enable a cycle early as the tile does
 (an RTL change with this report as its reason), order each scan segment from
 the east edge so that it starts near its port, and find why the reset port
 register's scan input cannot be repaired before the tree is built again. The
-engine was not routed in this session.
+engine was not routed in this run.

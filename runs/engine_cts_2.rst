@@ -154,7 +154,7 @@ spine's registers out of balance: setup into the tiles started at -481.6 ps
 run gate's enable worst), but 6,753 endpoints missed hold, worst -195.3 ps
 from tile 7's result word into ``u_io.u_label.g_tile[7].result``, 323 ns in
 all. Hold repair managed 180 rounds in 6 minutes and was stopped, so the
-engine was not detailed-routed in this session.
+engine was not detailed-routed in this run.
 
 The tree step balanced the tiles against the registers on placement
 parasitics with every clock wire estimated on M5. A probe of the tree's

@@ -5,7 +5,7 @@ Run 6 builds the engine on the RTL of 60cbee2, where no clock gate drives
 another, with the engine's flow inputs of 123b4c1 and the tile's views after
 its tree (``TILE_VIEW_DIR=base/views_4_cts``, the tile of 60cbee2), at 8
 threads. It was taken through global routing to judge
-the tree. It was not routed in this session.
+the tree. It was not routed.
 
 The tree
 --------

@@ -46,7 +46,7 @@ at 235.1 ps (tile 6's result registers in the label unit, 13 sinks).
 
 =========================== ================ ================== ====================
 State (slow setup, fast     flow of 30b58be  probe, gated       earlier probe
-hold, global routes)        (gates through)  branches left      (runs/engine_
+hold, global routes)        (gates through)  branches left      (runs/engine\_
                                              alone              rebalance_probe.rst)
 =========================== ================ ================== ====================
 before the rebalance        -328.6 / -376.7  -328.6 / -376.7    -94.7 / -227.8

@@ -62,7 +62,7 @@ The worst setup paths start at ``u_reset.spine_rst_n``, the spine's reset
 register, whose output fans out to the synchronous resets and the gate
 enables of the whole spine through about 740 ps of buffers and wire. That
 register sits in the late subtree (994.5 ps) and its paths end at gates
-clocked at about 551 ps, so they missed by 346 ps before the setup repair:
+clocked at about 551 ps, so they missed by 346 ps before the setup repair::
 
     Startpoint: u_reset.spine_rst_n$_DFF_P_
     Endpoint: u_io.u_command.g_stream[5].u_gate.u_icg

@@ -234,8 +234,8 @@ run 10's routed database, before any ECO:
 =================== ============================================ =========
 Check               Worst                                        Endpoints
 =================== ============================================ =========
-setup, func, SS     -114.5 ps, sequencer run register to tile 7's 166
-                    label gate enable
+setup, func, SS     -114.5 ps, sequencer run register to tile    166
+                    7's label gate enable
 hold, func, FF      -64.4 ps, reset register to a flush queue    276
 hold, func, TT      -37.7 ps, the same                           26
 slew, func, SS      0.4756 ns at a hold chain's input; no clock  30 pins

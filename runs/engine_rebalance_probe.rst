@@ -2,14 +2,14 @@ Engine clock balanced on its global routes (probe)
 ==================================================
 
 Probe on the globally routed database of the engine's flow (``5_1_grt.odb``
-of this session's build from an empty folder, whose flow inputs are those of
-8c73000; it repeats the tree and routes of
-runs/engine_route_2.rst: 4 tile delay stages, 871 hold buffers, 0
-overflows, setup repaired to -94.7 ps). Scripts: ``make clock-report-engine
-CLOCK_REPORT_STAGE=grt`` (flow/scripts/clock_report.tcl) and ``make
-probe-engine-rebalance`` (flow/slic_engine/rebalance_probe.tcl with
-flow/slic_engine/rebalance.tcl), 4 threads, global-route parasitics. The
-probe writes nothing back to the flow, and the flow does not run it yet.
+of this run's build from an empty folder, whose flow inputs are those of
+8c73000). That build repeats the tree and routes of runs/engine_route_2.rst,
+with 4 tile delay stages, 871 hold buffers, 0 overflows and setup repaired to
+-94.7 ps. The scripts were ``make clock-report-engine CLOCK_REPORT_STAGE=grt``
+(flow/scripts/clock_report.tcl) and ``make probe-engine-rebalance``
+(flow/slic_engine/rebalance_probe.tcl with flow/slic_engine/rebalance.tcl),
+at 4 threads on global-route parasitics. The probe writes nothing back to the
+flow, and the flow does not run it yet.
 
 Where hold is lost
 ------------------
@@ -101,7 +101,7 @@ global routes plus one pass of hold chains takes hold from -334 ns to
 -1 ns in about five minutes, and setup repair then brings setup back to
 -135.9 ps on 33 endpoints, where the resizer's hold repair at global
 route fixed three endpoints a minute (runs/engine_route_1.rst). The flow
-does not run it yet: the routed run of this session was already under way.
+does not run it yet, because the routed run was already under way.
 Next: run both in the global-route step ahead of setup repair, give the run
 gate's clock gate its share of the delay (its enable misses setup once the
 registers move later), and judge setup, hold, clock slew and power there

@@ -7,7 +7,7 @@ the tree with enough margin that global routing, where the flow's hold
 repair is too slow at the engine's size, finds little left.
 
 Tree step with 40 ps of hold margin (commit 348d5de)
----------------------------------------------------
+----------------------------------------------------
 
 ``flow/slic_engine/post_cts.tcl`` repaired hold with 40 ps of margin
 instead of the flow's 8 and a cap of 30% of the instances as buffers. The
@@ -43,8 +43,8 @@ M4 31.2% used; 1,720,051 um of wire on 83,100 nets). Its repair then took::
                       u_core.u_writer.records[133]/SI (a scan hop), TNS -234 ns
 
 Hold repair on global-route parasitics fixed about three endpoints a
-minute (190 rounds in about 20 minutes) and was stopped, and the session
-ended before the route was run again; no routed database was kept.
+minute (190 rounds in about 20 minutes) and was stopped, and the run
+ended before the route was run again. No routed database was kept.
 
 What this run decided
 ---------------------

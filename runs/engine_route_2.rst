@@ -27,9 +27,9 @@ Final report (flow, slow corner, extracted)::
     slew   429 pins over, capacitance 1 pin over
     cells  87,922 standard cells and 22 macros, 91,739 um2, 64.7% utilization of cells in rows
 
-Sign-off run (``signoff run signoff/slic_engine.toml -j 6``), what had
-finished when the session had to land; drc, levels, goals, faults, record
-and the rest had not finished, and the run was stopped::
+Sign-off run (``signoff run signoff/slic_engine.toml -j 6``), as far as it
+had come when it was stopped. The checks drc, levels, goals, faults, record
+and the rest had not finished::
 
     PASS  lock placement design grid crossings coverage bench parasitics corners
           macros lvs exceptions constrained power sdc gatesim
