@@ -330,8 +330,8 @@ All 14 SRAMs are in the spine, each behind a wrapper (``slic_sram_256x128``,
 ``slic_sram_256x64``) around the platform macros ``fakeram_256x128`` and
 ``fakeram_256x64``. These are single-port, have no write mask and have
 typical-corner views only. Timing through them therefore carries the 10%
-derate of a typical-only view, and every figure that rests on them is an
-estimate.
+derate of a typical-only view, and you must treat every figure that rests on
+them as an estimate.
 
 =================== ============================= =========
 Function            Macros                        Count
@@ -374,8 +374,9 @@ the inverted output ``QN``, so every flop inverts the chain. After global
 placement the flops are stitched by location. They are grouped by the clock
 gate that drives them, the groups follow each other from west to east, and
 each group is walked in a snake of 2.16 um bands. A link between two gate
-groups crosses two branches of the clock tree and needs hold buffers, so a
-chain crosses between branches only at the ends of a group.
+groups crosses two branches of the clock tree and needs hold buffers. The
+grouping keeps those links few, because a chain crosses between branches
+only at the ends of a group.
 
 ================ ======= ========================================================
 Level            Chains  Content
@@ -455,8 +456,8 @@ With five distance units the tile synthesizes to 4,063 um² of cell area and
 utilization the core needs 7,650 um². It is 126.36 x 60.48 um (2,340 sites by
 224 rows), about 2:1, so that the engine keeps 2:1 around a taller spine (see
 Engine). Four rows of margin on every side give a die of 128.52 x 62.64 um.
-Nine distance units would need about 5,900 um² with scan, and so a die of
-about 148 x 72 um.
+If you set nine distance units, the tile needs about 5,900 um² with scan, and
+so a die of about 148 x 72 um.
 
 Every pin is on the south edge, which faces the spine. The tile has about 660
 signal pins (pixel word 192, result word 192, flush record 102, center lanes
