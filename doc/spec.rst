@@ -723,7 +723,7 @@ Changes after the freeze:
   first edge a cycle after a START is taken. The engine's bench (13 of 13)
   and the four-state reset check pass on the change, and the tile's RTL is
   unchanged.
-* 09e5c23, the spine I/O and the tile. Clock gating has one level (see
+* 60cbee2, the spine I/O and the tile. Clock gating has one level (see
   Clock trees). The run gate was clocked at the top of its branch, about
   640 ps ahead of the register that launches its enable, and the enable
   missed setup by 179.2 ps after the tree (runs/engine_grt_4.rst). The
