@@ -15,7 +15,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(FAST_BLOCK_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
 
 # Synthesis
-# Map adders and logic by ABC alone: the stock adder map and Yosys's own ABC pass gave slow arithmetic at this size.
+# Map adders and logic by ABC alone, because the stock adder map and Yosys's own ABC pass gave slow
+# arithmetic at this size.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_ARGS = -noabc
 export ADDER_MAP_FILE =
@@ -33,12 +34,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # Clock tree
-# Re-read the SDC after the tree so that the port budgets follow the mean clock arrival, then repair.
-# No wide clock wires: the router otherwise drops them net by net, 30 iterations each, once the
-# tile's pin edge overflows.
+# Keep clock wires at the default width. The router otherwise drops wide ones net by net, 30
+# iterations each, once the tile's pin edge overflows.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Re-read the SDC after the tree so that the port budgets follow the mean clock arrival, then repair.
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Flat timing reads hold inside a block a few picoseconds worse than the block alone.
 export HOLD_SLACK_MARGIN = 8

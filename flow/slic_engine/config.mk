@@ -6,8 +6,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 
 # Macros and tile views
 # The tile is hardened once. The engine is built against the views of the routed tile after its
-# ECO stage, the ones that sign-off reads: views after the tile's tree gave a top clock latency
-# about 40 ps over the routed tile's, and a top balanced to them misses hold on the final views.
+# ECO stage, which are the ones that sign-off reads. Views taken after the tile's tree gave a top
+# clock latency about 40 ps over the routed tile's, and a top balanced to them misses hold on the
+# final views.
 # Placed views serve for floorplan trials (TILE_VIEW_DIR=base/views_3_place).
 export TILE_VIEW_DIR ?= eco/views_6_final
 export TILE_VIEWS = $(PROJECT_DIR)/build/flow/results/asap7/slic_tile/$(TILE_VIEW_DIR)
@@ -31,15 +32,16 @@ export FUNC_SDC = $(PROJECT_DIR)/flow/constraints/slic_engine.flow.sdc
 
 # Floorplan
 # Four tiles (128.52 x 62.64 um) and three 6 um channels set the width, 9,860 sites.
-# Two tile rows and a spine of 140.94 um set the height, 986 rows: the spine's horizontal
-# layers need about 140 um for the buses between the west port, the SRAMs and the tiles.
+# Two tile rows and a spine of 140.94 um set the height, 986 rows. The spine's horizontal layers
+# need about 140 um for the buses between the west port, the SRAMs and the tiles.
 export DIE_AREA = 0 0 532.44 266.22
 export CORE_AREA = 0 0 532.44 266.22
 export TILE_CHANNEL = 6
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/slic_engine/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/slic_engine/macros.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/slic_engine/pdn.tcl
-# Block the reserved M7 tracks once the grid is in: pdngen drops every M7 strap near a blockage.
+# Block the reserved M7 tracks once the grid is in, because pdngen drops every M7 strap near a
+# blockage.
 export POST_PDN_TCL = $(PROJECT_DIR)/flow/slic_engine/reserved_tracks.tcl
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/slic_engine/fastroute.tcl
@@ -47,6 +49,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/slic_engine/pre_grt.tcl
 
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/slic_engine/scan_swap.tcl
+
+# Reserved M7 tracks
 export M7_RESERVED_EVERY = 3
 export M7_RESERVED_FIRST = 0
 
@@ -55,8 +59,8 @@ export PLACE_DENSITY = 0.60
 
 # Repair slew and capacitance with margin
 # Without margin, 429 pins were over the 320 ps slew limit at the slow corner and one over its
-# capacitance limit after routing (runs/engine_route_3.rst): routed wires are longer than the
-# estimates that repair works on.
+# capacitance limit after routing (run record "Engine rebuilt from an empty build folder, and its
+# whole sign-off run"). Routed wires are longer than the estimates that repair works on.
 export SLEW_MARGIN = 25
 export CAP_MARGIN = 20
 
@@ -66,8 +70,9 @@ export REBALANCE_TCL = $(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/slic_engine/post_cts.tcl
 
 # Detailed routing
-# At most 25 rounds: the stock 64 can take hours at the engine's size when a few violations stay;
-# whatever is left shows in the sign-off's DRC count.
+# Stop after 25 rounds
+# The stock 64 rounds can take hours at the engine's size when a few violations stay. Whatever is
+# left shows in the sign-off's DRC count.
 export DETAILED_ROUTE_END_ITERATION = 25
 
 # Final report

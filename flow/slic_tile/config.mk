@@ -11,11 +11,11 @@ export SDC_FILE = $(PROJECT_DIR)/flow/constraints/slic_tile.func.sdc
 export FUNC_SDC = $(PROJECT_DIR)/flow/constraints/slic_tile.flow.sdc
 
 # Floorplan
-# The core holds the tile's cell area after the scan swap at 58%: 4,063 um2 synthesized at five
-# distance units, plus 374 um2 for 5,129 scan flops, is 4,437 um2. The core is 2,340 sites by 224
-# rows (126.36 x 60.48 um) with four rows of margin on every side. The tile is about 2:1 so that
-# the engine stays 2:1 around a spine of about 140 um. Derive it again whenever the default unit
-# count changes.
+# The core holds the tile's cell area after the scan swap at 58% (4,063 um2 synthesized at five
+# distance units plus 374 um2 for 5,129 scan flops, 4,437 um2 in all). The core is 2,340 sites by
+# 224 rows (126.36 x 60.48 um) with four rows of margin on every side. The tile is about 2:1 so
+# that the engine stays 2:1 around a spine of about 140 um. Derive the outline again whenever the
+# default unit count changes.
 export DIE_AREA = 0 0 128.52 62.64
 export CORE_AREA = 1.08 1.08 127.44 61.56
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/slic_tile/pins.tcl
