@@ -18,7 +18,7 @@ FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 BUILD = PROJECT / "build" / "flow"
 PLATFORM = "asap7"
 
-# name, ORFS stage whose settings count, make targets or own script, result
+# Each step gives its name, the ORFS stage whose settings count, its make targets and its result
 STEPS = [
     ("yosys", "synth", ["do-yosys-canonicalize", "do-yosys"], "1_2_yosys.v"),
     ("1_synth", "synth", ["do-1_synth"], "1_synth.odb"),
@@ -69,12 +69,12 @@ STEP_HOOKS = {
     "PRE_FINAL_REPORT_TCL": "6_report", "POST_FINAL_REPORT_TCL": "6_report",
 }
 
-# Settings that ORFS does not assign to a stage but that only placed
-# views need; the netlist does not depend on them.
+# Settings that ORFS assigns to no stage and that only placed views need. The netlist does not
+# depend on them.
 LAYOUT_ONLY = {"ADDITIONAL_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "TILE_VIEWS", "TILE_VIEW_SOURCE",
                "SLOW_BLOCK_LIBS", "FAST_BLOCK_LIBS"}
 
-# Settings that ORFS derives from ADDITIONAL_GDS and the platform's GDS; only the GDS merge reads them
+# Settings that ORFS derives from ADDITIONAL_GDS and the platform's GDS, which only the GDS merge reads
 GDS_ONLY = {"ADDITIONAL_GDSOAS", "GDSOAS_FILES", "GDS_FILES", "ADDITIONAL_GDS"}
 
 # Settings that name the run, not its content
@@ -149,7 +149,7 @@ class Run:
 
     # A step's key covers the settings that ORFS gives its stage, the content of every file
     # those settings name, and the key of the step before it. A step runs again only when its
-    # key changes; file dates play no part.
+    # key changes. File dates play no part.
     def key(self, previous, name, stage, files=()):
         self.load_values()
         material = [f"{previous}\n{name}\nthreads={self.threads}\n"]
@@ -208,6 +208,7 @@ class Run:
 
 
 def main():
+    # Read the options
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design")
     parser.add_argument("last", help="last flow step, or views, report or checks")
@@ -216,11 +217,13 @@ def main():
     parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE")
     options = parser.parse_args()
     settings = [tuple(item.split("=", 1)) for item in options.set]
+
     run = Run(options.design, options.variant, options.threads, settings)
     sdc = PROJECT / "flow" / "constraints" / f"{options.design}.func.sdc"
     flow_sdc = PROJECT / "flow" / "constraints" / f"{options.design}.flow.sdc"
 
     if options.last in ("views", "cts-views", "placed-views"):
+        # Write the views after the step they come from
         # Placed views let the engine's floorplan start before the tile has a tree, and views
         # after the tree let the engine be built while the tile is routed.
         source, last = {"placed-views": ("3_place", "3_5_place_dp"),
@@ -233,7 +236,7 @@ def main():
                              f"views_{source}/{options.design}_{corner}.lib",
                              [f"VIEW_CORNER={corner}", f"VIEW_SOURCE={source}"], [sdc, flow_sdc])
     elif options.last in ("eco", "eco-views"):
-        # The ECO variant starts from the routed base run and makes the final report and GDS again.
+        # Run the ECO variant from the routed base run, then its final report and GDS
         key = run.through("6_gds")
         eco = Run(options.design, "eco", options.threads, settings)
         source = BUILD / "results" / PLATFORM / options.design / "base"
@@ -249,6 +252,7 @@ def main():
                                  "flow/scripts/views.tcl", f"views_6_final/{options.design}_{corner}.lib",
                                  [f"VIEW_CORNER={corner}", "VIEW_SOURCE=6_final"], [sdc, flow_sdc])
     elif options.last == "report":
+        # Report on the placed level
         key = run.through("3_5_place_dp")
         run.script(key, "report_place", "place", "flow/scripts/report_place.tcl",
                    "report_place.done", [], [sdc, flow_sdc])
