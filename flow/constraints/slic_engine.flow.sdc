@@ -14,8 +14,8 @@ unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
 
 # Scan output setup
-# scan_out carries data only in shift mode, which sign-off times at 10 ns; the SoC never samples it
-# in functional mode. Each chain ends with the spine segment of its tile, so the last flop of a west
-# segment drives the east edge across about 450 um, which missed the functional budget by 704 ps
-# after the tree (run 6).
+# scan_out carries data only in shift mode, which sign-off times at 10 ns, and the SoC never samples
+# it in functional mode. Each chain ends with the spine segment of its tile, so the last flop of a
+# west segment drives the east edge across about 450 um, which missed the functional budget by
+# 704 ps after the tree (run 6).
 set_false_path -setup -to [get_ports scan_out*]

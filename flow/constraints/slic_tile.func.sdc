@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Scan off
-# Hold scan_en low: functional operation never shifts, and every clock gate's test enable is scan_en.
+# Hold scan_en low, because functional operation never shifts and every clock gate's test enable
+# is scan_en.
 set_case_analysis 0 [get_ports scan_en]
 
 # Port loads and drivers
@@ -21,10 +22,12 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Interface budgets
-# Ports are timed from the mean clock arrival at the registers, so the budgets hold after the tree is built.
+# Ports are timed from the mean clock arrival at the registers, so the budgets hold after the tree
+# is built.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Set one interface's budget on its inputs and outputs
 proc budget {outside ports max} {
     set inputs [get_ports $ports -filter "direction == input"]
     set outputs [get_ports $ports -filter "direction == output"]
