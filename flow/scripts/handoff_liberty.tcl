@@ -1,10 +1,10 @@
 # Hand-off timing model of one corner
 
+# Load the routed level at one corner
+# Each corner gets a session of its own, because with several loaded the fast model takes the slow
+# delays.
 set design $::env(DESIGN_NAME)
 set corner $::env(VIEW_CORNER)
-
-# Load the routed level at one corner
-# Each corner gets a session of its own: with several loaded, the fast model takes the slow delays.
 source $::env(PLATFORM_TCL)
 foreach library $::env(VIEW_LIBS) {
     read_liberty $library

@@ -5,8 +5,8 @@ set ::stage [expr {[info exists ::env(IMAGE_STAGE)] ? $::env(IMAGE_STAGE) : "3_p
 read_db $::env(RESULTS_DIR)/$::stage.odb
 
 # Draw cells, macros, pins and the straps about 800 pixels wide
-# Only the M5 and M6 straps are drawn for a placed database: at this scale the rails, cell pins and
-# the top mesh hide the placement. A routed database adds the signal wires on M2 to M4.
+# Only the M5 and M6 straps are drawn for a placed database, because at this scale the rails, cell
+# pins and the top mesh hide the placement. A routed database adds the signal wires on M2 to M4.
 proc picture {} {
     gui::fit
     gui::set_display_controls "*" visible false

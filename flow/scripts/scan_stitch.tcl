@@ -36,7 +36,7 @@ proc snake_order {insts bin} {
 # Order flops by clock gate, then in a snake
 # A link between flops under different gates crosses two branches of the tree, whose skew then
 # needs hold buffers, so the flops of one gated clock net stay together. Groups follow each other
-# by the x of their centre.
+# by the x of their center.
 proc gate_order {insts bin} {
     set groups {}
     foreach inst $insts {
@@ -99,7 +99,7 @@ proc link_chain {flops source sink} {
     $sink connect $net
 }
 
-# Drive a scan_out port from a new buffer at its pin; returns the buffer's input
+# Drive a scan_out port from a new buffer at its pin, and return the buffer's input
 # The buffer stands at the pin's x, inside the core, and at the y given.
 proc port_buffer {port chain y} {
     set block [ord::get_db_block]
@@ -117,6 +117,7 @@ proc port_buffer {port chain y} {
     return [$buffer findITerm A]
 }
 
+# Collect the scan flops
 set block [ord::get_db_block]
 set design [$block getName]
 set bin [ord::microns_to_dbu 2.16]
@@ -126,6 +127,8 @@ foreach inst [$block getInsts] {
         lappend flops $inst
     }
 }
+
+# Open the chain report
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain flops first last"
 
@@ -176,7 +179,7 @@ if {$design eq "slic_tile"} {
         }
 
         # Splice the segment in at the tile's pin
-        # Placement may have buffered the port already; the segment then drives that buffer.
+        # Placement may have buffered the port already. The segment then drives that buffer.
         set loads {}
         foreach term [$source getITerms] {
             if {[$term isInputSignal]} {

@@ -1,9 +1,6 @@
 # Scan flop swap
 
-# Replace every plain flop by its scan twin
-# The kit's DFFHQN and SDFH share CLK, D and QN, but odb cannot swap masters whose pins differ, so
-# each flop is rebuilt under its own name. SE goes to scan_en; SI stays open until the chains are
-# stitched after global placement.
+# Find the scan enable net
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -11,6 +8,7 @@ if {$scan_enable eq "NULL"} {
     utl::error FLW 40 "scan_en has no net"
 }
 
+# List the plain flops
 set flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(.+)$} [[$inst getMaster] getName] -> drive flavor]} {
@@ -18,6 +16,10 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Rebuild each flop as its scan twin
+# The kit's DFFHQN and SDFH share CLK, D and QN, but odb cannot swap masters whose pins differ, so
+# each flop is rebuilt under its own name. SE goes to scan_en, and SI stays open until the chains
+# are stitched after global placement.
 set swapped 0
 foreach entry $flops {
     lassign $entry inst drive flavor
@@ -47,6 +49,7 @@ foreach entry $flops {
     incr swapped
 }
 
+# Check that no plain flop is left
 set left 0
 foreach inst [$block getInsts] {
     if {[string match DFF* [[$inst getMaster] getName]]} {

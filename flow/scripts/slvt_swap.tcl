@@ -2,7 +2,7 @@
 
 # Swap every logic cell of the paths under a setup margin to its SLVT twin
 # The twins share each cell's outline and pins, so no wire moves. The launching flop, the clock
-# gates and the clock network are left alone. Returns the number of cells swapped.
+# gates and the clock network are left alone. The proc returns the number of cells swapped.
 proc slvt_swap {margin path_count rounds} {
     set block [ord::get_db_block]
     set db [ord::get_db]

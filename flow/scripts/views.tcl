@@ -1,7 +1,8 @@
 # Tile views for the engine
 
 # Load one corner
-# Each corner gets a session of its own: with several loaded, every view takes the slow clock-to-output.
+# Each corner gets a session of its own, because with several loaded every view takes the slow
+# clock-to-output.
 set corner $::env(VIEW_CORNER)
 source $::env(PLATFORM_TCL)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
@@ -15,7 +16,7 @@ rename set_driving_cell set_driving_cell_skipped
 proc set_driving_cell {args} {}
 read_sdc $::env(FUNC_SDC)
 
-# Clock tree and parasitics
+# Propagate the clocks and read the parasitics
 # A placed tile has no tree yet and keeps ideal clocks, or its views would carry the delay of one
 # unbuffered clock net. From the tree on the clocks are propagated, with extracted parasitics once
 # the tile is routed.
@@ -30,9 +31,9 @@ if {[file exists $spef]} {
     estimate_parasitics -placement
 }
 
-# Input slew
+# Set the input slew
 # write_timing_model indexes its tables by output load only, so a view times the tile at the input
-# slew of this session whatever edge the engine brings: run 9's flat timing found a 700 ps edge at a
+# slew of this session whatever edge the engine brings. Run 9's flat timing found a 700 ps edge at a
 # far tile's input that the view-based sign-off timed at least 232 ps better. The slow view is
 # therefore written at the largest slew that the engine may bring to a data input, and every input
 # of both views carries that slew as its max_transition, which the engine's repair and its sign-off
@@ -47,6 +48,8 @@ set views $::env(RESULTS_DIR)/views_$::env(VIEW_SOURCE)
 file mkdir $views
 set lib $views/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner $lib
+
+# Add the input slew limit to every input pin
 set fh [open $lib]
 set text [read $fh]
 close $fh
@@ -58,6 +61,8 @@ set fh [open $lib w]
 puts -nonewline $fh $text
 close $fh
 utl::info FLW 12 "Set max_transition $input_slew ps on $limited inputs of $lib."
+
+# Write the abstract with the slow view
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
 }
