@@ -1,11 +1,13 @@
 # Placed flow checks
 
+# Load the placed level
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/3_place.odb
 source $::env(SET_RC_TCL)
 
+# Print one check's verdict and count the failures
 set failures 0
 proc verdict {name passed detail} {
     global failures
@@ -99,6 +101,7 @@ foreach inst [$block getInsts] {
 }
 verdict supply_pins [expr {$open == 0}] "$open supply pins off their nets"
 
+# Check each supply grid
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} {
         continue
@@ -107,6 +110,7 @@ foreach net [$block getNets] {
     verdict grid_[$net getName] [expr {!$broken}] [expr {$broken ? $message : "check_power_grid clean"}]
 }
 
+# Judge the checks
 if {$failures} {
     utl::error FLW 20 "$failures flow checks failed"
 }

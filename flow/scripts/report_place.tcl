@@ -1,9 +1,11 @@
 # Placement report
 
+# Load the placed level
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 estimate_parasitics -placement
 
+# Record each figure in the summary and the log
 set reports $::env(REPORTS_DIR)
 set summary [open $reports/place_summary.txt w]
 proc record {channel name value} {
@@ -11,7 +13,7 @@ proc record {channel name value} {
     puts "report: $name $value"
 }
 
-# Slack at both corners
+# Report the worst slack at both corners
 proc worst_slack {delay corner} {
     set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
     if {![llength $paths]} {
@@ -24,7 +26,7 @@ foreach corner {slow fast} {
     record $summary hold_wns_${corner}_ps [worst_slack min $corner]
 }
 
-# Failing endpoints at the slow corner
+# Count the failing endpoints at the slow corner
 set failing [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
                  -endpoint_path_count 1 -slack_max 0]
 set total 0.0
@@ -35,7 +37,7 @@ record $summary setup_tns_slow_ps [format %.1f $total]
 record $summary failing_endpoints_slow [llength $failing]
 
 # Group the failing paths by their register names
-# Do this before any other report: a new search frees the paths found above.
+# Do this before any other report, because a new search frees the paths found above.
 # Bit indices and generate indices are folded, so each row names one register group.
 set groups {}
 foreach path $failing {
@@ -62,12 +64,12 @@ foreach row [lsort -real -index 0 $rows] {
 close $channel
 record $summary failing_endpoint_groups [llength $rows]
 
-# Worst paths at the slow corner
+# Write the worst paths, setup at slow and hold at fast
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout input_pin} -digits 1 > $reports/place_setup_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $reports/place_hold_paths.rpt
 
-# Cells and area
+# Count the cells, area and SLVT share
 set block [ord::get_db_block]
 set cells 0
 set area 0.0
@@ -90,7 +92,7 @@ record $summary cell_area_um2 [format %.1f $area]
 record $summary core_area_um2 [format %.1f $core_area]
 record $summary slvt_pct [format %.1f [expr {100.0 * $slvt / max($cells, 1)}]]
 
-# Congestion from a trial global route
+# Measure congestion with a trial global route
 source $::env(FASTROUTE_TCL)
 utl::teeStringBegin
 global_route -allow_congestion -congestion_iterations 5 -verbose \
@@ -104,6 +106,7 @@ regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> over
 record $summary overflow $overflow
 close $summary
 
+# Mark the report done
 set done [open $::env(RESULTS_DIR)/report_place.done w]
 puts $done [clock format [clock seconds] -format %Y-%m-%dT%H:%M:%S]
 close $done
