@@ -1,14 +1,8 @@
 # Clock arrival and hold report of a routed level
-#
-# Reads the final database with its extracted parasitics (or, with CLOCK_REPORT_STAGE=grt, the
-# globally routed one with its global-route parasitics) at the one corner that CORNERS names (the
-# make targets give fast), and reports
-#   1. the clock arrival at every register, SRAM and tile clock pin, grouped by the cell that drives
-#      the pin's net (the leaf driver), the earliest and latest groups first;
-#   2. the routed length of the clock nets on each layer;
-#   3. the worst hold endpoints, grouped by kind of endpoint, with the clock arrivals at launch and
-#      capture.
-# Run by 'make clock-report-engine' or 'make clock-report-tile'; the report goes to the log.
+
+# Load the level at one corner
+# The final database is read with its extracted parasitics, or with CLOCK_REPORT_STAGE=grt the
+# globally routed one with its global-route parasitics.
 if {[llength $::env(CORNERS)] != 1} {
     error "Run with one corner, not $::env(CORNERS)"
 }
@@ -26,12 +20,14 @@ if {[info exists ::env(CLOCK_REPORT_STAGE)] && $::env(CLOCK_REPORT_STAGE) eq "gr
     set_propagated_clock [all_clocks]
 }
 set block [ord::get_db_block]
-# Timing is updated before any pin property is asked for
+
+# Update timing before any pin property is asked for
 report_worst_slack -min
 report_worst_slack -max
 
-
-# 1. Clock arrivals by leaf driver
+# Report the clock arrivals by leaf driver
+# Every register, SRAM and tile clock pin is grouped by the cell that drives its net, and the
+# earliest and latest groups are listed.
 set groups {}
 set all {}
 set ::clock_at {}
@@ -93,7 +89,8 @@ foreach row $shown {
     lassign $row mean driver pins kinds place net
     puts [format "  %8.1f  %-60s %4d  %-22s %s" $mean $driver $pins $kinds $place]
 }
-# Every SRAM and tile pin
+
+# List every SRAM and tile pin
 foreach row $rows {
     lassign $row mean driver pins kinds place net
     if {[dict exists $kinds sram] || [dict exists $kinds tile]} {
@@ -101,7 +98,7 @@ foreach row $rows {
     }
 }
 
-# 2. Routed clock wire by layer
+# Report the routed clock wire by layer
 set by_layer {}
 set clock_nets 0
 foreach net [$block getNets] {
@@ -144,10 +141,12 @@ dict for {layer length} $by_layer {
 }
 utl::info FLW 83 "Clock nets $clock_nets, routed length by layer: [join $text {, }]"
 
-# 3. Hold endpoints
+# Report the hold endpoints
 set ::hold_paths [expr {[info exists ::env(CLOCK_REPORT_PATHS)] ? $::env(CLOCK_REPORT_PATHS) : 5000}]
-# Clock arrivals come from the table of part 1: instance names hold brackets, which name patterns
-# would read as wildcards, and asking a path's pins for their arrival crashed the tool.
+
+# Look up a cell's clock arrival in the table of the arrival report
+# Instance names hold brackets, which name patterns would read as wildcards, and asking a path's
+# pins for their arrival crashed the tool.
 proc clock_of {cell} {
     if {![llength $cell]} {
         return ""
@@ -155,6 +154,8 @@ proc clock_of {cell} {
     set name [get_full_name $cell]
     return [expr {[dict exists $::clock_at $name] ? [dict get $::clock_at $name] : ""}]
 }
+
+# Group the endpoints by kind and by start and end
 set ends [find_timing_paths -path_delay min -group_path_count $::hold_paths -endpoint_path_count 1 -slack_max 0 -corner $corner_name]
 set kinds {}
 set pairs {}
@@ -184,6 +185,8 @@ foreach path_end $ends {
     set to [expr {[llength $end_cell] ? [join [lrange [split [get_full_name $end_cell] .] 0 1] .] : "port"}]
     dict lappend pairs "$from -> $to" [list $slack $skew]
 }
+
+# Summarize a list of slacks and skews
 proc summary {list} {
     set sum 0.0
     set worst 0.0
@@ -204,6 +207,8 @@ proc summary {list} {
     }
     return [format "%d, worst %.1f ps, total %.1f ps; %s" [llength $list] $worst $sum $skew_text]
 }
+
+# Print the kinds, then the 20 pairs with the most endpoints
 utl::info FLW 84 "[llength $ends] hold endpoints under 0 ps (at most $::hold_paths listed)."
 dict for {kind list} $kinds {
     utl::info FLW 85 "Hold endpoints at $kind: [summary $list]"
@@ -215,6 +220,7 @@ dict for {pair list} $pairs {
 foreach row [lrange [lsort -integer -decreasing -index 0 $rows] 0 19] {
     puts "  [lindex $row 1]: [summary [lindex $row 2]]"
 }
-# The worst ten paths in full, with their clock paths
+
+# Report the worst ten paths in full, with their clock paths
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format full_clock_expanded \
     -corner $corner_name -fields {fanout cap slew}
