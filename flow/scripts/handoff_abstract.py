@@ -98,7 +98,7 @@ if os.environ.get("M7_RESERVED_EVERY"):
                 if box.getTechLayer() == layer:
                     check(term.getName(), box.xMin(), box.xMax(), box.yMin(), "pin")
 
-    # Fill and cells with M7 shapes are not read here, so their presence fails the check.
+    # Fail on M7 fill and on cells with M7 shapes, which this check does not read
     if any(fill.getTechLayer() == layer for fill in block.getFills()):
         failures.append("M7 fill in the layout, which this check does not read")
     masters = {inst.getMaster().getName(): inst.getMaster() for inst in block.getInsts()}
@@ -116,7 +116,7 @@ if os.environ.get("M7_RESERVED_EVERY"):
         failures.append(f"{audit['inside']} M7 shapes of the layout lie in reserved corridors")
 
     # Open the corridors in the abstract
-    # The abstract blocks M7 from edge to edge; its one M7 rectangle becomes the strips between
+    # The abstract blocks M7 from edge to edge, and its one M7 rectangle becomes the strips between
     # the corridors.
     text = open(lef).read()
     pattern = re.compile(r"(    LAYER M7 ;\n)(\s+)RECT\s+(\S+) (\S+) (\S+) (\S+) ;\n")
@@ -148,6 +148,7 @@ lines.append(f"{name}: abstract read back from {lef}")
 lines.append(f"Outline {microns(width)} x {microns(height)} um, class {master.getType()}")
 
 
+# Name the edges that a shape touches
 def edge_of(box):
     found = []
     if box.yMin() <= 0:
@@ -161,7 +162,7 @@ def edge_of(box):
     return "/".join(found) or "inside"
 
 
-# Signal pins
+# Check the signal pins
 counts = {}
 misplaced = []
 expected_edge = os.environ.get("VIEW_PIN_EDGE")
@@ -183,8 +184,8 @@ if expected_edge:
     else:
         lines.append(f"  every signal pin lies on the {expected_edge} edge")
 
-# Supply pins
-# A strap pin runs over most of the outline; the short ones are where a strap meets the edge.
+# Check the supply pins
+# A strap pin runs over most of the outline, and the short ones are where a strap meets the edge.
 expected_layers = [name for name in os.environ.get("VIEW_POWER_LAYERS", "").split(",") if name]
 supplies = [term for term in master.getMTerms() if term.getSigType() in ("POWER", "GROUND")]
 lines.append(f"Supply pins: {len(supplies)}")
@@ -208,7 +209,7 @@ for term in supplies:
         if not any(key[0] == layer_name for key in shapes):
             failures.append(f"{term.getName()} has no pin on {layer_name}")
 
-# Obstructions
+# Count the obstructions by layer
 obstructions = {}
 for box in master.getObstructions():
     layer_name = box.getTechLayer().getName()
@@ -216,7 +217,7 @@ for box in master.getObstructions():
 lines.append("Obstructions: " + ", ".join(f"{layer_name} {len(boxes)}"
                                           for layer_name, boxes in obstructions.items()))
 
-# Reserved tracks in the abstract
+# Check the reserved tracks in the abstract
 if corridors:
     blocked = 0
     m7_shapes = obstructions.get("M7", [])
@@ -234,6 +235,7 @@ if corridors:
     if not m7_shapes:
         failures.append("no M7 obstruction in the abstract")
 
+# Write the report and the verdict
 report = os.path.join(VIEWS, "reports", f"{name}.lef.rpt")
 with open(report, "w") as handle:
     handle.write("\n".join(lines) + "\n")

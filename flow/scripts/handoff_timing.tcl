@@ -1,5 +1,6 @@
 # Hand-off timing of one mode and corner
 
+# Tag each log line with the design, mode and corner
 set design $::env(DESIGN_NAME)
 set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
@@ -17,7 +18,7 @@ foreach library $::env(VIEW_LIBS) {
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 
-# Registers with a rising clock edge
+# Count the registers with a rising clock edge
 # Every register of both levels is rising-edge, so a register without a rising clock arrival at
 # its clock pin is unclocked. OpenSTA still gives it the clock's fall through a stopped gate.
 proc clocked_registers {} {
@@ -93,7 +94,7 @@ proc case_cone {objects} {
 # reaches the registers behind it, while sign-off times them. Where a case value holds a clock
 # gate open, it is set on the leaf pins instead, and no path is timed to the gate's enable pins,
 # whose checks the constant removed, which leaves the clock arc in place. Nothing here may
-# update timing: a set_load after that is timed wrongly until the SPEF is read again.
+# update timing, because a set_load after that is timed wrongly until the SPEF is read again.
 set ::moved_cases {}
 rename set_case_analysis set_case_analysis_as_read
 proc set_case_analysis {value objects} {
@@ -146,6 +147,8 @@ proc port_slack {port side} {
     }
     return [format %.3f $slack]
 }
+
+# List the signal ports
 # The supply ports are in the database only, not in the netlist.
 set block [ord::get_db_block]
 set signals {}
@@ -166,7 +169,7 @@ foreach port [lsort -dictionary $signals] {
 close $figures
 say "setup [ps [sta::worst_slack_cmd max]] ps, hold [ps [sta::worst_slack_cmd min]] ps"
 
-# Worst paths
+# Write the worst paths
 set report $views/reports/$tag.paths.rpt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 2 > $report
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 2 >> $report
@@ -243,6 +246,8 @@ foreach {value objects pins gates} $::moved_cases {
     puts $handoff "# OpenSTA passes no rising edge through an ICG whose ENA or SE is at 1, which would leave the registers"
     puts $handoff "# behind the gates unclocked."
 }
+
+# Wrap a list of names at 100 characters
 proc wrapped {names} {
     set rows {}
     set row [lindex $names 0]
@@ -257,6 +262,8 @@ proc wrapped {names} {
     lappend rows $row
     return [join $rows " \\\n    "]
 }
+
+# Write the commands under their section labels
 set label ""
 foreach entry $lines {
     lassign $entry kind text
@@ -282,7 +289,7 @@ foreach entry $lines {
 close $handoff
 say "wrote $views/$tag.sdc against [dict size $references] reference pins"
 
-# Port budgets
+# Report the port budgets
 # A bus is one row when its bits share their budgets. Its slacks are those of its worst path, so a
 # bus that no path starts or ends at shows none.
 proc worst_path {ports side} {
@@ -337,8 +344,8 @@ dict for {bus row} $rows {
 }
 close $report
 
-# Power at typical
-# The activities are the database's defaults; no workload is read here.
+# Report power at typical
+# The activities are the database's defaults, and no workload is read here.
 if {$corner eq "typical" && $mode eq "func"} {
     set report $views/reports/$design.power.typical.rpt
     set channel [open $report w]
