@@ -25,8 +25,8 @@ for {set round 1} {$round <= 3} {incr round} {
     set swapped {}
     foreach path_end $ends {
         foreach pin [[$path_end path] pins] {
-            # The path is listed from its endpoint back; it leaves the data path at the launching
-            # flop's clock pin.
+            # The path is listed from its endpoint back, and it leaves the data path at the
+            # launching flop's clock pin.
             set name [get_full_name $pin]
             if {[string match */CLK $name]} {
                 break
@@ -54,6 +54,8 @@ for {set round 1} {$round <= 3} {incr round} {
         utl::info FLW 71 "  $name $change"
     }
 }
+
+# Report the slack after the swap
 report_worst_slack -max
 report_worst_slack -min
 

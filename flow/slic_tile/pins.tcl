@@ -18,6 +18,7 @@ foreach prefix $groups {
 set middle [expr {[llength $ordered] / 2}]
 set ordered [linsert $ordered $middle clk rst_n]
 
+# Check that every port belongs to an interface
 set placed [llength $ordered]
 set total [llength [$block getBTerms]]
 if {$placed != $total} {

@@ -1,8 +1,6 @@
 # Tile clock tree completion
 
-# Find the port registers
-# Every functional port is registered at the tile's edge, so a port reaches its register through
-# buffers and inverters only.
+# Follow a net through buffers and inverters to the scan flops it reaches
 proc through_buffers {net direction} {
     set found {}
     set queue [list $net]
@@ -31,6 +29,9 @@ proc through_buffers {net direction} {
     return $found
 }
 
+# Find the port registers
+# Every functional port is registered at the tile's edge, so a port reaches its register through
+# buffers and inverters only.
 set block [ord::get_db_block]
 set port_registers {}
 foreach term [$block getBTerms] {
@@ -47,7 +48,7 @@ foreach term [$block getBTerms] {
     }
 }
 
-# Mean clock arrival of a set of flops
+# Average the clock arrival of a set of flops
 proc mean_arrival {names} {
     set sum 0.0
     foreach name $names {
@@ -107,7 +108,7 @@ while {1} {
         break
     }
 
-    # Take the buffer out: its loads move to its input net
+    # Take the buffer out and move its loads to its input net
     set input [[$last findITerm A] getNet]
     set output [[$last findITerm Y] getNet]
     set loads {}
