@@ -1,5 +1,6 @@
 # Engine macro placement
 
+# Read the core and the placement grid
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set site [ord::microns_to_dbu 0.054]
@@ -86,10 +87,11 @@ foreach site_row [$block getRows] {
 utl::info FLW 35 "Removed $removed rows beside the tile rows."
 
 # Place the SRAMs upright in one row along the spine
-# Facing pairs share the logic between them: the western SRAM is mirrored (MY) so that its pins
-# face east, the eastern one stays R0 with its pins facing west. The fakeram_256x64 come in
-# stacked pairs. From west to east: AXI port registers, pixel row buffer, label buffer, center
-# store, the four accumulator banks, and the dividers and command logic by the east pins.
+# Facing pairs share the logic between them. The western SRAM is mirrored (MY) so that its pins
+# face east, and the eastern one stays R0 with its pins facing west. The fakeram_256x64 come in
+# stacked pairs. From west to east the row holds the AXI port registers, the pixel row buffer, the
+# label buffer, the center store, the four accumulator banks, and the dividers and command logic by
+# the east pins.
 set spine_center [expr {($south + $height + $north) / 2}]
 set pair_gap 18
 set group_gap 16

@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Find the M7 tracks that the grid may use
 # The first straps sit on the first two free tracks inside the core, one VSS and one VDD, so
 # neither touches a reserved track. pdngen's offset is to the first strap's center line, and the
-# strap pitch is a whole number of reserved periods, which keeps that phase across the die.
+# strap pitch is a whole number of reserved periods, which keeps that phase across the die. At 56
+# periods of three 64 nm tracks the pitch is 10.752 um.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set layer [[ord::get_db_tech] findLayer M7]
@@ -66,8 +67,8 @@ foreach middle [dict keys $gaps] {
 }
 
 # Build the spine's rails and straps, the M7 via straps and the M8/M9 mesh
-# M7 carries only minimum-width straps for the via stacks between M8 and M6: wide M7 between
-# the reserved tracks would break wide-wire spacing.
+# M7 carries only minimum-width straps for the via stacks between M8 and M6, because wide M7
+# between the reserved tracks would break wide-wire spacing.
 define_pdn_grid -name engine -voltage_domains CORE -pins M9
 add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -79,25 +80,25 @@ foreach offset $gap_offsets {
     add_pdn_stripe -grid engine -layer M7 -width [ord::dbu_to_microns $width] -spacing $m7_spacing \
         -pitch $m7_pitch -offset $offset -number_of_straps 1
 }
-# Pair the M8 straps every 10 um: the minimum-width M7 between them is most of the spine's static
-# drop. Keep the outermost pairs 4 um inside the die edges, where the tiles' edge straps cut the M7
-# via straps short of the V7 enclosure.
+# Pair the M8 straps every 10 um, because the minimum-width M7 between them makes most of the
+# spine's static drop. Keep the outermost pairs 4 um inside the die edges, where the tiles' edge
+# straps cut the M7 via straps short of the V7 enclosure.
 add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 8.0
 add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M5 M6}
-# Space the V6 cuts: pdngen's default pitch breaks the V6 spacing rule.
+# Space the V6 cuts, because pdngen's default pitch breaks the V6 spacing rule.
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid engine -layers {M7 M8}
-# Space the V8 cuts: the default array breaks the M8/M9 via rules.
+# Space the V8 cuts, because the default array breaks the M8/M9 via rules.
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 
-# Drop onto the tiles' M6 straps
+# Connect the grid to the tiles' M6 straps
 define_pdn_grid -name tiles -voltage_domains CORE -macro -cells slic_tile -halo {0 0 0 0}
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
-# Drop onto the SRAMs' M4 pins
+# Connect the grid to the SRAMs' M4 pins
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} \
     -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid srams -layers {M4 M5}

@@ -12,7 +12,7 @@ set spine_center [expr {($spine_bottom + $spine_top) / 2}]
 set margin [ord::microns_to_dbu 2.0]
 
 # Spread pins over the spine's height on M4 and M6
-# Alternate the two layers so that neighbouring pins sit on different tracks.
+# Alternate the two layers so that neighboring pins sit on different tracks.
 proc spread {block names edge low high die} {
     set layers {M4 M6}
     set inset [ord::microns_to_dbu 0.096]
@@ -41,6 +41,7 @@ proc spread {block names edge low high die} {
     }
 }
 
+# List the ports that match any of the patterns, in dictionary order
 proc ports {block patterns} {
     set names {}
     foreach term [$block getBTerms] {
@@ -55,7 +56,8 @@ proc ports {block patterns} {
 }
 
 # Place the AXI master on the west edge, around the clock and reset
-# clk and rst_n sit on the spine's center line; the AXI pins fill the spine's height on both sides.
+# clk and rst_n sit on the spine's center line, and the AXI pins fill the spine's height on both
+# sides.
 set axi [ports $block {m_axi_*}]
 set half [expr {[llength $axi] / 2}]
 set gap [ord::microns_to_dbu 1.0]
@@ -70,6 +72,7 @@ spread $block [lrange $axi $half end] west [expr {$spine_center + $gap}] [expr {
 # Place the streams and scan on the east edge
 spread $block [ports $block {s_cmd_* m_sts_* scan_*}] east [expr {$spine_bottom + $margin}] [expr {$spine_top - $margin}] $die
 
+# Check that every port is placed
 set placed 0
 foreach term [$block getBTerms] {
     if {[llength [$term getBPins]]} {

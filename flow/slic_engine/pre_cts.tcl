@@ -1,10 +1,11 @@
 # Engine clock tree preparation
 
+# Estimate clock wires on M5
 source $::env(FLOW_SCRIPTS)/pre_cts.tcl
 
 # Take the SRAMs and the tiles off the clock
 # The stock tree builder puts SRAMs and tiles on one macro tree and balances the spine's registers
-# to the tiles' insertion delay through long delay chains: in the engine's first tree the registers
+# to the tiles' insertion delay through long delay chains. In the engine's first tree the registers
 # sat 900 to 1,200 ps after the clock port and 3,944 endpoints missed hold before repair. The
 # builder here sees only the spine's registers and clock gates. The tiles get a trunk of their own
 # and the SRAMs join the register tree after it is built (post_cts.tcl).

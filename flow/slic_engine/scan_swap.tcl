@@ -1,5 +1,6 @@
 # Engine scan flop swap
 
+# Swap the plain flops for scan flops
 source $::env(FLOW_SCRIPTS)/scan_swap.tcl
 
 # Drop scan_en setup at the functional period
