@@ -11,11 +11,11 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # Balance the clock on the global routes, then repair setup
 # The tree step balances on placement estimates. On the global routes its ungated registers came
 # about 150 ps before the gated branches and the east tile columns about 65 ps after the west ones,
-# and 4,583 endpoints missed hold (runs/engine_rebalance_probe.rst). Four rounds of
-# rebalance_clock and one pass of hold chains took that probe to -1 ns of hold in all; the flow's
-# setup repair follows. The resizer's own hold repair at global route fixed about three endpoints a
-# minute (runs/engine_route_1.rst), so hold is left to the chains, once before and once after setup
-# repair.
+# and 4,583 endpoints missed hold (run record "Engine clock balanced on its global routes
+# (probe)"). Four rounds of rebalance_clock and one pass of hold chains took that probe to -1 ns of
+# hold in all. The flow's setup repair follows. The resizer's own hold repair at global route fixed
+# about three endpoints a minute (run record "Engine tree with hold margin, and global route
+# without hold repair"), so hold is left to the chains, once before and once after setup repair.
 source $::env(REBALANCE_TCL)
 
 proc ::repair_timing_helper { args } {
@@ -24,8 +24,8 @@ proc ::repair_timing_helper { args } {
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt_design.odb
 
   # Split the clock nets that end too wide
-  # At 55 ps of slew at the slow corner on the global routes, which leaves room for the 60 ps limit
-  # at the typical corner after routing.
+  # The split is made at 55 ps of slew at the slow corner on the global routes, which leaves room
+  # for the 60 ps limit at the typical corner after routing.
   global_route -start_incremental
   split_clock_nets 55 8 BUFx12f_ASAP7_75t_L
   detailed_placement
@@ -34,7 +34,7 @@ proc ::repair_timing_helper { args } {
 
   # Balance in front of the gates first, then below them, as the tree step does
   # A gate whose branch takes delay below it is left early against the registers that launch its
-  # enable: after run 7's rebalance below the gates, the sequencer's frame gates missed setup on
+  # enable. After run 7's rebalance below the gates, the sequencer's frame gates missed setup on
   # their enables by 172 ps. Hold chains wait for the second call.
   set tile [tile_insertion [lindex $::env(SLOW_BLOCK_LIBS) 0]]
   rename hold_chains hold_chains_later
@@ -47,21 +47,24 @@ proc ::repair_timing_helper { args } {
 
   # Hang the reset register ahead of the new target again
   # The balance leaves it where the tree step put it, while the rest of the tree moves later on
-  # the global routes: in run 9 it ended 376 ps ahead of a register it resets at the fast corner
-  # and missed hold by 132 ps after routing (runs/engine_grt_9.rst).
+  # the global routes. In run 9 it ended 376 ps ahead of a register it resets at the fast corner
+  # and missed hold by 132 ps after routing (run record "Engine run 9: an early clock for the
+  # spine's reset register").
   global_route -start_incremental
   early_clock [[ord::get_db_block] findNet clk_trunk_4] [rebalance_target 95] 200.0 25.0
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
 
+  # Balance below the gates too, then chain hold
   rebalance_clock 3 95 $tile 75 10 10 18 BUFx2_ASAP7_75t_L through
 
-  # Estimate from placement once first: after the edits above, repair_timing otherwise stops with
-  # EST-0104 (inconsistent parasitics state).
+  # Estimate from placement once first, because after the edits above repair_timing otherwise
+  # stops with EST-0104 (inconsistent parasitics state).
   estimate_parasitics -placement
   estimate_parasitics -global_routing
 
+  # Collect the flow's setup repair options
   set setup_args {}
   append_env_var setup_args SKIP_PIN_SWAP -skip_pin_swap 0
   append_env_var setup_args SKIP_GATE_CLONING -skip_gate_cloning 0
@@ -72,12 +75,14 @@ proc ::repair_timing_helper { args } {
   append_env_var setup_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
   append_env_var setup_args SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var setup_args SETUP_MOVE_SEQUENCE -sequence 1
+
+  # Bound the setup repair to the worst 10% of endpoints with 30 passes each
   # The setup repair of run 6 printed nothing for over an hour at global route and was stopped.
   # The cap of 1,500 iterations did not end run 8's repair, which passed 2,586 moves in about 30
-  # minutes and was stopped by hand: in this OpenROAD the repair takes the violating endpoints
+  # minutes and was stopped by hand. In this OpenROAD the repair takes the violating endpoints
   # worst first, up to -repair_tns percent of them, and gives each at most -max_passes passes, so
-  # those two bound it. Here it takes the worst 10% with 30 passes each; what is left goes to the
-  # routed database's ECO stage, which times the extracted parasitics.
+  # those two bound it. What is left goes to the routed database's ECO stage, which times the
+  # extracted parasitics.
   log_cmd repair_timing -setup {*}$setup_args {*}$args -repair_tns 10 -max_passes 30 -verbose
 
   # Chain hold again on the repaired paths
