@@ -1,32 +1,18 @@
 # Engine clock tree balanced on global-route parasitics
-#
-# The tree step balances the engine's clock on placement estimates. On the global routes of the
-# same tree (runs/engine_rebalance_probe.rst) the spine's registers spread from 609 to 897 ps at the
-# fast corner: the ungated registers behind the builder's chain of delay buffers, which is mostly
-# cell delay, arrive about 150 ps before the gated branches, whose wires grew; and the east tile
-# columns' pins arrive about 65 ps after the west ones. This script delays the early branches, from
-# the top of the tree down, so that
-#   - each register group (the registers on one leaf net) arrives near the target, a high
-#     percentile of all register arrivals at the slow corner;
-#   - each tile clock pin arrives one tile insertion delay (the tile view's middle clock path)
-#     before the target;
-#   - each SRAM arrives its lead (75 ps, as the tree step aims) before the target.
-# At each clock cell from the root down, the delay that every sink below it still needs is put in
-# front of that cell's input as a chain of delay buffers, so a whole early subtree costs one chain.
-# It runs between global_route -start_incremental and -end_incremental, and needs timing with
-# global-route parasitics on entry. Procedures only: 'rebalance_clock' does the work.
 
+# Keep the balance's settings
 namespace eval rebalance {
     variable delay_master ""
     variable step 0.0
     variable count 0
     variable gates through
     variable chain_count 0
-    # Registers clocked early on purpose (post_cts.tcl, early_clock): no balance delays them, and
-    # they count in no target
+    # The balance leaves the registers clocked early on purpose (early_clock in post_cts.tcl)
+    # alone, and they count in no target.
     variable early_registers {u_reset.spine_rst_n*}
 }
 
+# Tell whether a register is clocked early on purpose
 proc rebalance::is_early {inst} {
     variable early_registers
     foreach pattern $early_registers {
@@ -37,7 +23,7 @@ proc rebalance::is_early {inst} {
     return 0
 }
 
-# The tiles' own insertion delay at the slow corner, from their timing view
+# Read the tile's insertion delay at the slow corner from its timing view
 # The view gives the shortest and the longest path from the clock pin to a register; the spine's
 # registers aim at the middle of the two.
 proc tile_insertion {library} {
@@ -53,12 +39,12 @@ proc tile_insertion {library} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# Arrival of a pin at the slow corner, in ps
+# Return a pin's arrival at the slow corner in ps
 proc rebalance::arrival {pin} {
     return [get_property $pin arrival_max_rise]
 }
 
-# The sinks of the clock below a net, with each sink's target: a list of {iterm target}
+# List the clock sinks below a net, each as an iterm with its target
 proc rebalance::sinks {net targets} {
     set found {}
     foreach term [$net getITerms] {
@@ -82,7 +68,7 @@ proc rebalance::sinks {net targets} {
     return $found
 }
 
-# Clock cells driven by a net: buffers, inverters and clock gates (through CLK)
+# Find the clock cells that a net drives (buffers, inverters and clock gates through CLK)
 proc rebalance::children {net} {
     set cells {}
     foreach term [$net getITerms] {
@@ -98,6 +84,7 @@ proc rebalance::children {net} {
     return $cells
 }
 
+# Find the net that a cell drives
 proc rebalance::output_net {inst} {
     foreach term [$inst getITerms] {
         if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
@@ -107,11 +94,13 @@ proc rebalance::output_net {inst} {
     return "NULL"
 }
 
+# Find the timing pin of a database pin
 proc rebalance::pin_of {term} {
     return [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
 }
 
-# Slack of a subtree: the least (target - arrival) over its sinks, in ps; a large number if none
+# Find a subtree's slack, the least target minus arrival over its sinks in ps
+# A subtree without sinks gives 1e9.
 proc rebalance::need {net targets memo_name} {
     upvar 1 $memo_name memo
     set key [$net getName]
@@ -133,7 +122,7 @@ proc rebalance::need {net targets memo_name} {
     return $least
 }
 
-# A chain of delay buffers in front of an input pin
+# Put a chain of delay buffers in front of an input pin
 proc rebalance::delay_input {term stages} {
     variable delay_master
     variable count
@@ -143,7 +132,7 @@ proc rebalance::delay_input {term stages} {
     set net [$term getNet]
     $term disconnect
     for {set index 0} {$index < $stages} {incr index} {
-        # Number past the chains of an earlier step: the tree step builds some too
+        # Number past the chains of an earlier step, because the tree step builds some too
         while {[$block findNet "clk_rebalance_$count"] ne "NULL"} {
             incr count
         }
@@ -161,8 +150,8 @@ proc rebalance::delay_input {term stages} {
     $term connect $net
 }
 
-# From a net down: put in front of each clock cell the delay that its whole subtree still needs,
-# less what its parents already got
+# Delay each clock cell below a net by what its whole subtree still needs
+# The delay that its parents already got is taken off.
 proc rebalance::place {net targets memo_name applied tolerance} {
     upvar 1 $memo_name memo
     variable step
@@ -184,7 +173,7 @@ proc rebalance::place {net targets memo_name applied tolerance} {
             incr inserted $stages
         }
         # With gates set to stop, a clock gate takes the delay of its whole branch in front of its
-        # clock pin, and its branch stays as the tree step built it: delay put below a gate leaves
+        # clock pin, and its branch stays as the tree step built it. Delay put below a gate leaves
         # the gate early, and its enable, launched by the later registers, misses setup.
         if {$gates eq "stop" && [string match ICG* [[[$term getInst] getMaster] getName]]} {
             continue
@@ -194,7 +183,7 @@ proc rebalance::place {net targets memo_name applied tolerance} {
     return $inserted
 }
 
-# Register arrivals at the slow corner: a sorted list
+# Sort the register arrivals at the slow corner
 proc rebalance::register_arrivals {} {
     set values {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -208,12 +197,12 @@ proc rebalance::register_arrivals {} {
     return [lsort -real $values]
 }
 
-# Pick the delay element and its delay; returns the target, a percentile of the register arrivals
-# at the slow corner
+# Pick the delay element, and return the target
+# The target is a percentile of the register arrivals at the slow corner.
 proc rebalance_target {percentile} {
     set block [ord::get_db_block]
-    # The delay element: BUFx4, whose delay at the slow corner with another as its load is
-    # measured on the first chain that this script builds
+    # The delay element is BUFx4. Its delay at the slow corner with another as its load is
+    # measured on the first chain that this script builds.
     set rebalance::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set arrivals [rebalance::register_arrivals]
     set target [lindex $arrivals [expr {int([llength $arrivals] * $percentile / 100.0)}]]
@@ -222,9 +211,10 @@ proc rebalance_target {percentile} {
     return $target
 }
 
-# One round from the clock port's net (root) down. tile_insertion: the tile's middle clock path at
-# the slow corner; sram_lead: how far ahead of the registers an SRAM is clocked. Returns the number
-# of delay buffers inserted. Timing must hold the parasitics of the current routes.
+# Run one round from the clock port's net down
+# tile_insertion is the tile's middle clock path at the slow corner, and sram_lead is how far ahead
+# of the registers an SRAM is clocked. The proc returns the number of delay buffers inserted.
+# Timing must hold the parasitics of the current routes.
 proc rebalance_round {root target tile_insertion sram_lead tolerance step} {
     set rebalance::step $step
     set targets [dict create flop $target tile [expr {$target - $tile_insertion}] sram [expr {$target - $sram_lead}]]
@@ -234,7 +224,7 @@ proc rebalance_round {root target tile_insertion sram_lead tolerance step} {
     return $inserted
 }
 
-# The measured delay of one element of the chains built so far, at the slow corner
+# Measure one chain element's delay at the slow corner over the chains built so far
 proc rebalance_step {} {
     set block [ord::get_db_block]
     set sum 0.0
@@ -258,12 +248,13 @@ proc rebalance_step {} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
-# Hold in one pass: a chain of buffers in front of each endpoint that misses hold by more than
-# -margin, as long as its setup slack leaves room for the chain at the slow corner. The chain's
-# length comes from the element's delay at the fast corner (fast_step, ps) and its cost in setup
-# from the slow one (slow_step). One pass, with no timing update between endpoints, so that a
-# thousand endpoints cost one incremental route instead of the resizer's move-by-move repair.
-# Returns {chains buffers skipped}.
+# Chain hold in one pass
+# Each endpoint that misses hold by more than -margin gets a chain of buffers in front of it, as
+# long as its setup slack leaves room for the chain at the slow corner. The chain's length comes
+# from the element's delay at the fast corner (fast_step, ps) and its cost in setup from the slow
+# one (slow_step). Timing is not updated between endpoints, so that a thousand endpoints cost one
+# incremental route instead of the resizer's move-by-move repair. The proc returns the number of
+# chains, of buffers and of endpoints skipped.
 proc hold_chains {margin fast_step slow_step master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -321,7 +312,7 @@ proc hold_chains {margin fast_step slow_step master_name} {
         }
         for {set stage 0} {$stage < $stages} {incr stage} {
             set buffer [odb::dbInst_create $block $master "hold_chain_${rebalance::chain_count}_$stage"]
-            # A net may not share its cell's name: the Verilog and SPEF writers then clash
+            # A net may not share its cell's name, because the Verilog and SPEF writers then clash
             set output [odb::dbNet_create $block "hold_chain_${rebalance::chain_count}_${stage}_net"]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output
@@ -340,10 +331,11 @@ proc hold_chains {margin fast_step slow_step master_name} {
 
 # Split the clock nets whose registers see too much slew
 # The tree builder ends some gated branches on one buffer that drives registers spread over 70 um
-# or more; their clock pins saw up to 176 ps of slew at the typical corner, against a limit of
-# 60 ps (runs/engine_route_3.rst). The registers of each such net are cut into groups along x,
-# each behind a buffer of its own at the group's centre. Runs between global_route
-# -start_incremental and -end_incremental, ahead of the rebalance, which balances the new level.
+# or more. Their clock pins saw up to 176 ps of slew at the typical corner, against a limit of
+# 60 ps (run record "Engine rebuilt from an empty build folder, and its whole sign-off run"). The
+# registers of each such net are cut into groups along x, each behind a buffer of its own at the
+# group's center. The proc runs between global_route -start_incremental and -end_incremental,
+# ahead of the rebalance, which balances the new level.
 proc split_clock_nets {limit group_size master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
@@ -387,7 +379,7 @@ proc split_clock_nets {limit group_size master_name} {
                 incr x $member_x
                 incr y $member_y
             }
-            # Number past the splits of an earlier step: the tree step splits some nets too
+            # Number past the splits of an earlier step, because the tree step splits some nets too
             while {[$block findNet "clk_split_$split_index"] ne "NULL"} {
                 incr split_index
             }
@@ -411,16 +403,29 @@ proc split_clock_nets {limit group_size master_name} {
     return $count
 }
 
-# The whole rebalance as the global-route step runs it: rounds of rebalance_round, each routed
-# incrementally and measured again, then one pass of hold chains. Needs global-route parasitics
-# on entry and leaves them estimated again on exit.
+# Run the whole rebalance as the global-route step does
+# The tree step balances the engine's clock on placement estimates. On the global routes of the
+# same tree the spine's registers spread from 609 to 897 ps at the fast corner (run record "Engine
+# clock balanced on its global routes (probe)"). The ungated registers behind the builder's chain
+# of delay buffers, which is mostly cell delay, arrive about 150 ps before the gated branches,
+# whose wires grew. The east tile columns' pins arrive about 65 ps after the west ones.
+# The early branches are delayed from the top of the tree down. Each register group (the registers
+# on one leaf net) aims at the target, a high percentile of all register arrivals at the slow
+# corner. Each tile clock pin aims one tile insertion delay (the tile view's middle clock path)
+# ahead of the target, and each SRAM its lead (75 ps, as the tree step aims). At each clock cell
+# from the root down, the delay that every sink below it still needs is put in front of that
+# cell's input as a chain of delay buffers, so a whole early subtree costs one chain.
+# The proc runs rounds of rebalance_round, each routed incrementally and measured again, then one
+# pass of hold chains. It needs global-route parasitics on entry and leaves them estimated again
+# on exit.
 proc rebalance_clock {rounds percentile tile_insertion sram_lead hold_margin hold_fast hold_slow hold_cell {gates through}} {
     set rebalance::gates $gates
-    # Build the timing graph first: pin arrivals read before it crash the timer
+    # Build the timing graph first, because pin arrivals read before it crash the timer
     utl::info FLW 98 [format "Before the rebalance: setup %.1f ps, hold %.1f ps." \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     set target [rebalance_target $percentile]
     set root [[ord::get_db_block] findNet clk]
+    # Start at 20 ps an element until the first round's chains are measured
     set step 20.0
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -449,7 +454,7 @@ proc rebalance_clock {rounds percentile tile_insertion sram_lead hold_margin hol
         $total [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
-# The register tree's nets below a root, through buffers only (no gate, no tile trunk)
+# List the register tree's nets below a root, through buffers only (no gate, no tile trunk)
 proc tree_nets {root} {
     set nets {}
     set queue [list $root]
@@ -472,8 +477,9 @@ proc tree_nets {root} {
     return $nets
 }
 
-# Hang each early register (rebalance::early_registers) on the register tree's net nearest to it
-# whose driver arrives about the lead ahead of the target (post_cts.tcl, section 7)
+# Hang each early register on the nearest tree net whose driver is about the lead ahead
+# The early registers are those of rebalance::early_registers, and the lead is counted back from
+# the target (post_cts.tcl, "Clock the spine's reset register early").
 proc early_clock {root target lead window} {
     set block [ord::get_db_block]
     set aim [expr {$target - $lead}]
@@ -512,7 +518,7 @@ proc early_clock {root target lead window} {
         $term disconnect
         $term connect $net
         # Farther than 20 um from the net's driver, the register moves beside it, so that the net's
-        # wire and its other sinks stay as they are; detailed placement legalizes it.
+        # wire and its other sinks stay as they are. Detailed placement legalizes it.
         if {$best_distance > [ord::microns_to_dbu 20]} {
             lassign [$driver getLocation] driver_x driver_y
             $inst setLocation $driver_x [expr {$driver_y + [ord::microns_to_dbu 2.16]}]
