@@ -1,30 +1,20 @@
 # Engine clock tree completion
-#
-# The stock builder has built the tree of the spine's registers and clock gates from the clock port
-# (pre_cts.tcl took the tiles and SRAMs off the net). This hook
-#   1. drives the tiles' clock pins from a trunk of its own: a repeated line along the spine's
-#      center from the west port to the engine's center, then an H of equal branches to the four
-#      tile columns, each column tap driving the north and the south tile;
-#   2. moves the register tree's top to the trunk's center, behind a chain of buffers long enough
-#      that the spine's registers are clocked one tile insertion delay after the tiles' clock pins,
-#      as the tile's own registers are;
-#   3. hangs each SRAM, through a buffer of its own, on the tree of its own clock, ahead of the
-#      registers that write it;
-#   4. keeps the tree as 4_1_tree.odb, re-reads the constraints and repairs.
-# Coordinates are in um; every buffer stands in a gap between the SRAMs of the spine, and detailed
-# placement legalizes it.
 
+# Read the rebalance procedures and pick the clock buffer
 source $::env(REBALANCE_TCL)
-
 set block [ord::get_db_block]
 set ::clock_buffer_master BUFx24_ASAP7_75t_L
 
+# Create a clock net
 proc clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]
     $net setSigType CLOCK
     return $net
 }
 
+# Place a clock buffer between two nets
+# Coordinates are in um. Every buffer stands in a gap between the SRAMs of the spine, and detailed
+# placement legalizes it.
 proc clock_buffer {name x y input output} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $::clock_buffer_master]
@@ -36,7 +26,8 @@ proc clock_buffer {name x y input output} {
     return $inst
 }
 
-# A line of buffers from a net through the points given; returns the last buffer's output net
+# Run a line of buffers from a net through the points given
+# The proc returns the last buffer's output net.
 proc clock_line {prefix input points} {
     set net $input
     set index 0
@@ -50,6 +41,7 @@ proc clock_line {prefix input points} {
     return $net
 }
 
+# Average the clock arrival of a list of pins
 proc mean_arrival {pins} {
     set sum 0.0
     foreach pin $pins {
@@ -58,7 +50,10 @@ proc mean_arrival {pins} {
     return [expr {$sum / [llength $pins]}]
 }
 
-# 1. Tile trunk
+# Build the tiles' clock trunk
+# pre_cts.tcl took the tiles and SRAMs off the clock net, so the builder's tree holds only the
+# spine's registers and clock gates. The tiles' trunk is a repeated line along the spine's center from the west port to the engine's center,
+# then an H of equal branches to the four tile columns.
 set root_name [lindex $::tile_clocks 0 1]
 foreach entry $::tile_clocks {
     if {[lindex $entry 1] ne $root_name} {
@@ -85,14 +80,14 @@ set center_x [expr {($x0 + $x3) / 2}]
 set west_x [expr {($x0 + $x1) / 2}]
 set east_x [expr {($x2 + $x3) / 2}]
 
-# From the port to the center, about 65 um a stage
+# Run the trunk from the port to the center, about 65 um a stage
 set center [clock_line clk_trunk $root [list \
     [list 3.0 [expr {$spine_y + 3}]] [list $x0 [expr {$spine_y + 3}]] [list $west_x [expr {$spine_y + 3}]] \
     [list $x1 [expr {$spine_y + 3}]] [list $center_x [expr {$spine_y + 3}]]]]
-# The tiles' branch starts with a buffer of its own at the center, so that it can be delayed apart
-# from the register tree
+# Start the tiles' branch with a buffer of its own at the center
+# The branch can then be delayed apart from the register tree.
 set tiles_root [clock_line clk_tiles $center [list [list $center_x [expr {$spine_y + 6}]]]]
-# The H: center to the west and east branch points, then to the columns
+# Build the H from the center to the west and east branch points, then to the columns
 set west [clock_line clk_trunk_w $tiles_root [list [list $x1 [expr {$spine_y - 3}]] [list $west_x [expr {$spine_y - 3}]]]]
 set east [clock_line clk_trunk_e $tiles_root [list [list $x2 [expr {$spine_y - 3}]] [list $east_x [expr {$spine_y - 3}]]]]
 set column_nets {}
@@ -102,8 +97,9 @@ foreach x [list $x0 $x1] index {0 1} {
 foreach x [list $x2 $x3] index {2 3} {
     dict set column_nets $x [clock_line clk_column_$index $east [list [list $x $spine_y]]]
 }
-# Each tile pin gets a buffer of its own beside it: a column tap that drove both tiles of its column
-# over 200 um gave their pins 133 ps of slew at the slow corner (run 6).
+# Give each tile pin a buffer of its own beside it
+# A column tap that drove both tiles of its column over 200 um gave their pins 133 ps of slew at
+# the slow corner (run 6).
 set tile_pins {}
 set tile_index 0
 foreach entry $::tile_clocks {
@@ -121,7 +117,7 @@ foreach entry $::tile_clocks {
 }
 utl::info FLW 58 "Built the tiles' clock trunk: 5 stages to the center at x $center_x um, 4 to each tile column, 1 beside each tile pin."
 
-# 2. Register tree at the center
+# Move the register tree's top to the center
 # The builder's tree starts with wire repeaters from the west port to its root buffers; the center
 # takes their place.
 set top $root
@@ -165,7 +161,7 @@ foreach term $tree_loads {
 }
 utl::info FLW 59 "Moved [llength $tree_loads] loads of the register tree's top net $top_name to the center, removed [llength $repeaters] wire repeaters."
 
-# Registers below a net, through buffers, inverters and clock gates
+# List the registers below a net, through buffers, inverters and clock gates
 proc registers_below {net} {
     set found {}
     set queue [list $net]
@@ -197,11 +193,12 @@ proc registers_below {net} {
     return $found
 }
 
+# Find the clock pins of a list of registers
 proc pin_list {names} {
     return [lmap name $names {get_pins $name/CLK}]
 }
 
-# Remove a buffer, its loads moving to its input net
+# Remove a buffer and move its loads to its input net
 proc remove_buffer {inst} {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
@@ -219,7 +216,8 @@ proc remove_buffer {inst} {
     odb::dbNet_destroy $output
 }
 
-# A buffer behind a net: the net's loads, but those excluded, move to the buffer's output
+# Put a buffer behind a net and move the net's loads to its output
+# The loads of the excluded instances stay on the net.
 proc extend_chain {net name x y {exclude {}}} {
     set loads {}
     foreach term [$net getITerms] {
@@ -236,9 +234,10 @@ proc extend_chain {net name x y {exclude {}}} {
     return $output
 }
 
+# Propagate the clocks
 set_propagated_clock [all_clocks]
 
-# The builder's delay chain
+# Cut the builder's delay chain
 # The builder hangs the clock gates at the top and delays the ungated registers behind a chain of
 # delay buffers to meet the gated branches. In the first trial that chain held 17 buffers and put
 # the ungated registers about 250 ps after the gated ones. The chain is cut to the length that
@@ -278,7 +277,7 @@ if {[llength $chain] >= 2} {
         [expr {[mean_arrival $ungated_pins] - [mean_arrival $gated_pins]}]]
 }
 
-# Tiles against registers
+# Balance the tiles against the registers
 # The spine's registers are to be clocked one tile insertion delay after the tiles' clock pins, as
 # the tile's own registers are. Buffers go onto whichever side is early until the two are within
 # half a stage.
@@ -315,21 +314,21 @@ for {set round 0} {$round < 40} {incr round} {
 }
 set spine_clock $center
 
-# 3. SRAMs on the register tree
+# Hang the SRAMs on the register tree
 # Each SRAM goes back to the tree of the clock net it had before the tree was built. Of that tree's
 # nets whose driver stands within 120 um of the SRAM's clock pin, it takes the one whose arrival is
 # nearest to 75 ps (slow corner) ahead of the mean clock arrival at the registers that drive the
 # SRAM's inputs. The macros want 50 ps of hold on every input, which at the same clock as their
-# write registers cost about 1,500 inputs several hold buffers each: with the SRAMs 20 ps ahead the
+# write registers cost about 1,500 inputs several hold buffers each. With the SRAMs 20 ps ahead the
 # engine's second tree run ran out of hold buffers (RSZ-0060 at 13,334), its worst misses at the
-# pixel buffer's write data. 75 ps ahead at the slow corner is about 50 ps at the fast one; the
-# write paths give it from their setup slack and the read paths gain it. Nearest-leaf hook-up in
+# pixel buffer's write data. 75 ps ahead at the slow corner is about 50 ps at the fast one. The
+# write paths give it from their setup slack, and the read paths gain it. Nearest-leaf hook-up in
 # the trial put one SRAM 180 ps after its write registers, on a slow leaf. The search follows
-# buffers only, so it never crosses a clock gate and never enters the tiles' trunk. Each SRAM gets a
-# buffer of its own beside its clock pin: hung straight on a tree net up to 112 um away, the
-# placement estimate gave the pin up to 208 ps of wire delay, and the third tree run then needed
-# 14,507 hold buffers and still missed hold by 114 ps; with the buffer, a trial of the same tree
-# repaired hold completely with 6,004.
+# buffers only, so it never crosses a clock gate and never enters the tiles' trunk.
+# Each SRAM gets a buffer of its own beside its clock pin. Hung straight on a tree net up to 112 um
+# away, the placement estimate gave the pin up to 208 ps of wire delay, and the third tree run then
+# needed 14,507 hold buffers and still missed hold by 114 ps. With the buffer, a trial of the same
+# tree repaired hold completely with 6,004.
 # An SRAM behind a clock gate gets a copy of that gate beside its clock pin instead of a buffer, and
 # the copy is hung on the free clock's tree. The gate stands among the registers that it clocks, and
 # its own small tree left the label buffer's SRAMs about 300 ps after their aim (run 6).
@@ -338,7 +337,7 @@ estimate_parasitics -placement
 set reach [ord::microns_to_dbu 120]
 set sram_index 0
 set sram_aims {}
-# The SRAM's own buffer adds about 25 ps to the tree net's arrival
+# The SRAM's own buffer adds about 25 ps to the tree net's arrival, and a gate copy about 45 ps
 set sram_buffer_delay 25
 set sram_gate_delay 45
 foreach entry $::sram_clocks {
@@ -408,8 +407,8 @@ foreach entry $::sram_clocks {
     if {$gate eq ""} {
         clock_buffer clk_sram_${sram_index}_buf [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $y] $net $sram_net
     } else {
-        # The copy is the library's ICGx4: the unit's own ICGx1 gave the macro's 25 fF clock pin
-        # 235 ps of slew at the slow corner (run 6).
+        # The copy is the library's ICGx4, because the unit's own ICGx1 gave the macro's 25 fF
+        # clock pin 235 ps of slew at the slow corner (run 6).
         set copy [odb::dbInst_create $block [[ord::get_db] findMaster ICGx4_ASAP7_75t_L] clk_sram_${sram_index}_gate]
         foreach pin {ENA SE} {
             [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -431,14 +430,14 @@ foreach entry $sram_aims {
         $name $net_name $root_name $distance [get_property [get_pins $name/clk] arrival_max_rise] $aim $writers]
 }
 
-# 4. Clock wire reach
+# Feed far clock sinks through lines of buffers
 # On the global routes of run 7 a few upper nets of the tree came out 60 to 112 ps slower than on
-# the placement estimate (clknet_2_1_0_clk_regs: 70 ps estimated, 182 ps routed over 346 um), and
-# every register below them with it: the registers spread from 731 to 1,079 ps where the estimate
-# had them within 692 to 786 ps. An unbuffered wire's delay grows with the square of its length,
-# so a detour of the router costs most there. Every clock net's sinks are cut into groups no wider
-# than twice the reach, and each group that lies farther than the reach from its driver is fed
-# through a line of buffers at most one reach apart.
+# the placement estimate (clknet_2_1_0_clk_regs with 70 ps estimated and 182 ps routed over
+# 346 um), and every register below them with it. The registers spread from 731 to 1,079 ps where
+# the estimate had them within 692 to 786 ps. An unbuffered wire's delay grows with the square of
+# its length, so a detour of the router costs most there. Every clock net's sinks are cut into
+# groups no wider than twice the reach, and each group that lies farther than the reach from its
+# driver is fed through a line of buffers at most one reach apart.
 proc clock_reach {limit_um} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $limit_um]
@@ -477,7 +476,7 @@ proc clock_reach {limit_um} {
             continue
         }
 
-        # Group the sinks: columns no wider than two reaches, then rows within each column
+        # Group the sinks in columns no wider than two reaches, then in rows within each column
         set groups {}
         set column {}
         set column_start ""
@@ -537,7 +536,7 @@ proc clock_reach {limit_um} {
                 $output setSigType CLOCK
                 [$buffer findITerm A] connect $input
                 [$buffer findITerm Y] connect $output
-                # Along an L from the driver: first in x, then in y
+                # Place the buffers along an L from the driver, first in x and then in y
                 set fraction [expr {double($stage) / $stages}]
                 set along [expr {$fraction * $distance}]
                 set run_x [expr {abs($x - $driver_x)}]
@@ -565,13 +564,14 @@ proc clock_reach {limit_um} {
 }
 clock_reach 70
 
-# 4b. Clock net span
+# Cut the clock nets that span too far
 # On the global routes of run 9 one net of the register tree, 17 buffer inputs within 70 um of
 # their driver, had 227.7 ps of wire delay to its last sink and put 260 of the 715 latest
-# registers late (placement estimate 102 ps, runs/engine_grt_9.rst). At about 20 ohm/um on M4
-# and M5 a net's wire delay grows with the square of its span, so every clock net whose driver
-# and sinks span more than the limit (half perimeter) is cut in two along its longer side, each
-# half behind a buffer at its centre, until every net fits.
+# registers late (placement estimate 102 ps, run record "Engine run 9: an early clock for the
+# spine's reset register"). At about 20 ohm/um on M4 and M5 a net's wire delay grows with the
+# square of its span, so every clock net whose driver and sinks span more than the limit (half
+# perimeter) is cut in two along its longer side, each half behind a buffer at its center, until
+# every net fits.
 proc clock_span {limit_um} {
     set block [ord::get_db_block]
     set limit [ord::microns_to_dbu $limit_um]
@@ -650,7 +650,7 @@ clock_span 60
 detailed_placement
 estimate_parasitics -placement
 
-# 5. Clock slew
+# Repair the clock slew
 # On placement estimates the built tree left 59 clock nets over 55 ps of slew at the slow corner
 # (run 6, up to 170 ps on upper nets of the register tree that the builder laid out from the west
 # port). The driver of each net over the limit becomes the largest buffer or clock gate, and the
@@ -698,18 +698,19 @@ proc clock_slew_repair {limit} {
 }
 clock_slew_repair 50
 
-# 6. Balance the clock gates' branches
-# The builder balances each gate's own branch but not the gates against each other: on placement
+# Balance the clock gates' branches
+# The builder balances each gate's own branch but not the gates against each other. On placement
 # estimates the gates' register groups came out with means from 620 to 811 ps, each group within
 # about 10 ps (run 6), and the hold repair and the global-route spread follow from it. Each early
 # branch gets the delay that it needs in front of its gate's clock pin, so that the gate stays as
-# early as its registers; the free registers, the tiles (one tile insertion ahead) and the SRAMs
+# early as its registers. The free registers, the tiles (one tile insertion ahead) and the SRAMs
 # (75 ps ahead) are delayed to the same target, the 95th percentile of the register arrivals.
 # The first round puts each gate's delay in front of its clock pin; the later rounds balance the
 # registers below the gates too (a few of the builder's gate branches spread over 100 ps), which
 # leaves those gates up to that much ahead of their registers, at the cost of their enables' setup.
 set rebalance::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set balance_target [rebalance_target 95]
+# Start at 25 ps an element until the first round's chains are measured
 set balance_step 25.0
 for {set round 1} {$round <= 4} {incr round} {
     set rebalance::gates [expr {$round == 1 ? "stop" : "through"}]
@@ -727,8 +728,9 @@ for {set round 1} {$round <= 4} {incr round} {
     }
 }
 
-# Registers that stay early share a leaf net with later ones, where no delay in front of a clock
-# cell can reach them alone: each gets a delay chain in front of its own clock pin.
+# Delay the registers that stay early at their own clock pins
+# They share a leaf net with later ones, where no delay in front of a clock cell can reach them
+# alone.
 set early 0
 set early_stages 0
 foreach inst [$block getInsts] {
@@ -754,17 +756,17 @@ utl::info FLW 67 [format "Delayed %d early registers by %d stages; registers %.1
     $early $early_stages [lindex $arrivals 0] [lindex $arrivals end] \
     [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]]]
 
-# 7. An early clock for the spine's reset register
+# Clock the spine's reset register early
 # The spine's reset register drives the synchronous resets and the clock gates' enables of the
 # whole spine (each gate opens while the reset is low), about 14,000 pins through some 740 ps of
-# buffers and wire. Clocked with the other registers it has no time left: on the global routes of
+# buffers and wire. Clocked with the other registers it has no time left. On the global routes of
 # run 8 it was clocked at 994.5 ps, in the late subtree, and its paths to the sequencer's and
-# command unit's gates, clocked at about 551 ps, missed setup by 346 ps (runs/engine_grt_8.rst).
-# Its own input is the reset port register, one short path. So it is clocked early on purpose
-# (useful skew): it moves onto the register tree's net nearest to it whose driver's output arrives
-# about the lead below ahead of the balance target, and the balance leaves it alone
-# (rebalance::early_registers). Its paths to the registers it resets lose that lead from their
-# hold slack, which the hold repair below restores where the reset's buffer tree is short.
+# command unit's gates, clocked at about 551 ps, missed setup by 346 ps (run record "Engine run 8:
+# clock lines for far sinks"). Its own input is the reset port register, one short path. So it is
+# clocked early on purpose (useful skew). It moves onto the register tree's net nearest to it whose
+# driver's output arrives about the lead below ahead of the balance target, and the balance leaves
+# it alone (rebalance::early_registers). Its paths to the registers it resets lose that lead from
+# their hold slack, which the hold repair below restores where the reset's buffer tree is short.
 set early_lead 200.0
 early_clock $spine_clock $balance_target $early_lead 25.0
 estimate_parasitics -placement
@@ -778,9 +780,10 @@ foreach inst [$block getInsts] {
 # Keep the tree before repair, for analysis
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
-# 8. Port budgets after the tree, then repair
-# As flow/scripts/post_cts.tcl, with room for more hold buffers than the default 20% of the
-# instances: the engine's 1,548 SRAM inputs and its tile interfaces need more than a tile.
+# Re-read the port budgets after the tree, then repair
+# This follows flow/scripts/post_cts.tcl, with room for more hold buffers than the default 20% of
+# the instances, because the engine's 1,548 SRAM inputs and its tile interfaces need more than a
+# tile.
 # Hold is repaired at the flow's margin. At 30 ps the repair of run 6 found 18,945 endpoints, and
 # 12,474 of them were scan links between flops of one gate with 8 to 30 ps of slack. Reaching the
 # cap of 40% buffers ends the repair, not the step.
