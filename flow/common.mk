@@ -39,7 +39,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Re-read the SDC after the tree so that the port budgets follow the mean clock arrival, then repair.
+# Re-read the SDC after the tree so that the port budgets follow the mean clock arrival, then
+# repair.
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 # Flat timing reads hold inside a block a few picoseconds worse than the block alone.
 export HOLD_SLACK_MARGIN = 8

@@ -74,7 +74,8 @@ STEP_HOOKS = {
 LAYOUT_ONLY = {"ADDITIONAL_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "TILE_VIEWS", "TILE_VIEW_SOURCE",
                "SLOW_BLOCK_LIBS", "FAST_BLOCK_LIBS"}
 
-# Settings that ORFS derives from ADDITIONAL_GDS and the platform's GDS, which only the GDS merge reads
+# Settings that ORFS derives from ADDITIONAL_GDS and the platform's GDS, which only the GDS merge
+# reads
 GDS_ONLY = {"ADDITIONAL_GDSOAS", "GDSOAS_FILES", "GDS_FILES", "ADDITIONAL_GDS"}
 
 # Settings that name the run, not its content

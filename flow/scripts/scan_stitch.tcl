@@ -133,8 +133,8 @@ set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report "chain flops first last"
 
 if {$design eq "slic_tile"} {
-    # Tile: four chains of flops grouped by clock gate
-    # The chain takes the place of the RTL's scan_in to scan_out connection: scan_out leaves that
+    # Build the tile's four chains, with the flops grouped by clock gate
+    # Each chain takes the place of the RTL's scan_in to scan_out connection. scan_out leaves that
     # net, which then feeds the first flop, and a new buffer at the pin drives scan_out from the
     # last flop.
     set chain 0
@@ -147,7 +147,7 @@ if {$design eq "slic_tile"} {
         incr chain
     }
 } else {
-    # Engine: eight chains, each through its tile's four chains and then a segment of the spine
+    # Build the engine's eight chains, each through its tile's four chains and a spine segment
     # The tile's first chain keeps the scan_in port of the RTL, so the tiles' inputs stay equal to
     # the synthesized netlist's. Segment c takes the spine's flops in the column and half of the
     # spine nearest tile c, grouped by clock gate, from the tile's last chain to a new buffer at the

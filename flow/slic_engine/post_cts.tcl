@@ -52,8 +52,8 @@ proc mean_arrival {pins} {
 
 # Build the tiles' clock trunk
 # pre_cts.tcl took the tiles and SRAMs off the clock net, so the builder's tree holds only the
-# spine's registers and clock gates. The tiles' trunk is a repeated line along the spine's center from the west port to the engine's center,
-# then an H of equal branches to the four tile columns.
+# spine's registers and clock gates. The tiles' trunk is a repeated line along the spine's center
+# from the west port to the engine's center, then an H of equal branches to the four tile columns.
 set root_name [lindex $::tile_clocks 0 1]
 foreach entry $::tile_clocks {
     if {[lindex $entry 1] ne $root_name} {
@@ -118,8 +118,8 @@ foreach entry $::tile_clocks {
 utl::info FLW 58 "Built the tiles' clock trunk: 5 stages to the center at x $center_x um, 4 to each tile column, 1 beside each tile pin."
 
 # Move the register tree's top to the center
-# The builder's tree starts with wire repeaters from the west port to its root buffers; the center
-# takes their place.
+# The builder's tree starts with wire repeaters from the west port to its root buffers, and the
+# center takes their place.
 set top $root
 set repeaters {}
 while {1} {
@@ -298,13 +298,13 @@ for {set round 0} {$round < 40} {incr round} {
         break
     }
     if {$offset > 0} {
-        # Registers late: delay the tiles, ahead of the H
+        # Delay the tiles ahead of the H when the registers are late
         set x $center_x
         set y [expr {$spine_y + 7.5 + 1.5 * $tile_stages}]
         set tile_end [extend_chain $tile_end clk_tiles_delay_$tile_stages $x $y]
         incr tile_stages
     } else {
-        # Tiles late: delay the register tree
+        # Delay the register tree when the tiles are late
         set x $center_x
         set y [expr {$spine_y - 7.5 - 1.5 * $register_stages}]
         set register_end [extend_chain $register_end clk_spine_delay_$register_stages $x $y \
@@ -705,7 +705,7 @@ clock_slew_repair 50
 # branch gets the delay that it needs in front of its gate's clock pin, so that the gate stays as
 # early as its registers. The free registers, the tiles (one tile insertion ahead) and the SRAMs
 # (75 ps ahead) are delayed to the same target, the 95th percentile of the register arrivals.
-# The first round puts each gate's delay in front of its clock pin; the later rounds balance the
+# The first round puts each gate's delay in front of its clock pin. The later rounds balance the
 # registers below the gates too (a few of the builder's gate branches spread over 100 ps), which
 # leaves those gates up to that much ahead of their registers, at the cost of their enables' setup.
 set rebalance::delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]

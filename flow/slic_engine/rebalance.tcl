@@ -24,8 +24,8 @@ proc rebalance::is_early {inst} {
 }
 
 # Read the tile's insertion delay at the slow corner from its timing view
-# The view gives the shortest and the longest path from the clock pin to a register; the spine's
-# registers aim at the middle of the two.
+# The view gives the shortest and the longest path from the clock pin to a register, and the
+# spine's registers aim at the middle of the two.
 proc tile_insertion {library} {
     set text [read [set file [open $library]]]
     close $file
@@ -306,7 +306,8 @@ proc hold_chains {margin fast_step slow_step master_name} {
         lassign [$inst getLocation] x y
         $term disconnect
 
-        # Number the chains past every chain already in the database, from this call or an earlier one
+        # Number the chains past every chain already in the database, from this call or an earlier
+        # one
         while {[$block findInst "hold_chain_${rebalance::chain_count}_0"] ne "NULL"} {
             incr rebalance::chain_count
         }

@@ -59,7 +59,7 @@ proc mean_arrival {names} {
 
 # Trim the delay chain ahead of the edge registers
 # The tree builder balances the edge registers, which sit ahead of the root clock gate, against the
-# gated tree by a chain of delay buffers. It overshoots: after routing, half the port registers
+# gated tree by a chain of delay buffers. It overshoots. After routing, half the port registers
 # landed more than 44 ps (5% of the period) after the mean arrival of all registers, up to 58 ps.
 # The last buffers of the chain are taken out, one at a time, while that brings the port
 # registers' mean nearer a target 15 ps ahead of the overall mean, because the routed branch along
