@@ -32,9 +32,9 @@ utl::info FLW 83 [format "After the SLVT swap: setup %.1f ps, hold %.1f ps." \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Upsize the drivers of nets over the slew limit
-# The limit is the libraries' 320 ps, and 120 ps at a tile's inputs (the tile views'
-# max_transition). Drivers whose loads come within a tenth of it at the slow corner get the next
-# drive strength of their own cell, and detailed placement makes room.
+# Drivers whose loads see more than 290 ps at the slow corner (the libraries' limit is 320 ps), or
+# more than 108 ps at a tile's inputs (the tile views' max_transition is 120 ps), get the next drive
+# strength of their own cell, and detailed placement makes room.
 set slew_limit 290.0
 set tile_input_limit 108.0
 set upsized 0
