@@ -7,7 +7,7 @@ of a 16-pixel grid and moves each center to the mean of its pixels, for up to
 OpenROAD-flow-scripts as eight copies of one tile (`slic_tile`) around a
 spine (`slic_engine`) that holds the top logic and 14 SRAMs.
 
-![The engine after its ECO (runs/engine_grt_9.rst, run 9)](runs/engine_eco_9.png)
+![The routed engine of the release run, before its ECO (runs/release_1_0.rst)](runs/release_engine_route.png)
 
 The specification is doc/spec.rst, the ports, packets and DRAM formats are in
 doc/interface.rst, and the review findings with their tests are in
@@ -16,14 +16,32 @@ doc/integration.rst. Run records are in runs/.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. The tile
-is signed off (SIGNOFF PASS), rebuilt from an empty build folder in this
-form twice with the same figures (runs/tile_route_3.rst, flow of 8a4803c).
-The engine of one gate level has now been routed and taken through its ECO
-stage (run 9, runs/engine_grt_9.rst, flow of 3dd7203 with the net-naming
-fix of the commit after it): setup misses by 101.7 ps and hold by 111.1 ps
-in the flow's final report, with 3 routing violations left. Its sign-off
-run is recorded in the same file and in signoff/pending.
+The design is not signed off, and release 1.0 has not been made. The
+release run, `make signoff` from a clean clone of 9afb7aa with an empty
+build folder (runs/release_1_0.rst), was started at the beginning of the
+session. It rebuilt the tile, routed the engine and was still in the
+engine's ECO stage when this landed, so its own sign-off, scripts and
+views had not run. The figures below marked "release run" come from the
+sign-off command run separately on that run's databases: the tile's
+routed ECO database and the engine's routed database ahead of its ECO.
+
+The tile is signed off (SIGNOFF PASS, runs/tile_route_3.rst), and the
+release run rebuilt it with the same result in its sign-off checks.
+
+The engine is routed, with 3 routing violations, and misses setup by
+781.9 ps at SS on 465 endpoints. Since 9afb7aa the tile's timing views
+carry a 120 ps input slew with a matching `max_transition` on every input,
+because the views index their tables by output load only and were blind to
+the engine's edge at a tile input (run 9's flat timing found 232 ps of
+optimism there). The engine's own timing now sees the long wires into the
+tiles: the worst path, pixel data to tile 7, crosses about 500 um of M2
+and M3 with 723.5 ps of wire, because its global route detours along tile
+6's edge gcells, which the tile's abstract leaves partly free. Before the
+limit, the view-based sign-off reported -101.7 ps on run 9 while flat
+timing found -334.3 ps on the same paths. A probe that closed the tiles to
+global routing kept 34 overflows, so the detours come from the congestion
+at the spine's edge, where every tile pin is reached; that congestion is
+the next cause to work on (runs/release_1_0.rst, Probes beside the run).
 
 Since the one-level gating (60cbee2) the engine's tree step finishes the
 tree itself: wide clock nets get larger drivers or are split, each tile pin
@@ -31,23 +49,8 @@ gets a buffer, far sinks are fed through lines of buffers, and every branch
 is balanced to one target, the 95th percentile of the register arrivals.
 The spine's reset register, which drives the synchronous resets and gate
 enables of the whole spine, is clocked about 200 ps ahead of that target
-(doc/spec.rst, Clock trees). On the global routes the clock came out later
-and wider than on the placement estimates (run 9: registers 751 to 1,094
-ps against 709 to 850 ps), so the global-route step balances again and
-adds hold chains, and its setup repair is bounded to the worst 10% of the
-violating endpoints.
-
-Run 9 traced the late registers on the global routes to one net of the
-register tree whose 17 sinks lay within 70 um of its driver but whose wire
-took 227.7 ps. Run 10 halves every clock net that spans more than 60 um
-and hangs the reset register ahead of the target again at global route:
-after the tree it needed 172 hold buffers (run 9: 1,431), and after the
-global-route balance, chains and setup repair it stood at setup -127.0 ps
-and hold -59.0 ps (run 9: -99.7 ps and -168.7 ps). Routed, before any
-ECO, run 10 gave setup -114.5 ps and hold -64.8 ps (run 9: -117.2 ps and
--132.1 ps); its ECO and sign-off have not been run. Clock nets still detour through the congested spine centre on the
-global routes (the tile trunk's centre net: 81 ps of wire for 67 um), which
-is the next cause to trace.
+(doc/spec.rst, Clock trees), and every clock net that spans more than
+60 um is halved (run 10, runs/engine_grt_9.rst).
 
 RTL freeze is declared (doc/spec.rst, RTL freeze) at 7d58917, with two
 changes after it, each with its reason: ca11ccd and 60cbee2. The frozen
@@ -67,47 +70,48 @@ Figures name the run that made them. "Open" means not measured yet.
 |---|---|---|---|
 | Throughput, three streams | at least 4.15 Gpixel/s | 4.508 | sign-off bench `workload`, 838727c |
 | Half-load window rate | tiles busy half the time | 2.250 Gpixel/s, 50.0% of peak (full-load window 99.8%) | sign-off bench `workload`, 838727c |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass, the rest not applicable); setup +9.6 ps, hold +6.4 ps; repeated from an empty build folder with the same figures | runs/tile_route_3.rst; `signoff run signoff/slic_tile.toml` at 281765c (tile flow of 8a4803c) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass, the rest not applicable); setup +9.6 ps, hold +6.4 ps; repeated from an empty build folder with the same figures, and rebuilt by the release run, whose sign-off checks passed | runs/tile_route_3.rst; `signoff run signoff/slic_tile.toml` at 281765c (tile flow of 8a4803c) |
 | Tile insertion, clock pin to registers | at most 260 ps (plan) | 281.2 / 298.3 / 320.6 ps min / mean / max, skew 39.4 ps (miss of the plan's target) | `make block-metrics-tile`, runs/tile_route_3.rst |
 | Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
 | Engine tree step | hold fixed at the skew | run 9: 1,431 hold buffers, 411 s, setup -23.0 ps, registers 709 to 850 ps (5% to 95% within 712 to 743 ps) on placement estimates. Run 10 (span rule): 172 hold buffers, setup -28.7 ps, registers 783 to 876 ps | runs/engine_grt_9.rst, 281765c and f06aad3 |
-| Engine global route | no overflow, timing nearly met | run 9: 0 overflows, 2,803 s in all; registers 751 to 1,094 ps; setup -99.7 ps, hold -168.7 ps after the balance, chains and the bounded setup repair (514 s). Run 10: registers 821 to 1,049 ps; setup -127.0 ps, hold -59.0 ps, 2,681 s | runs/engine_grt_9.rst |
-| Engine detailed routing and GDS | routed | run 9: routed to GDS in 2,502 s at 12 threads, 3 violations; after the ECO setup -101.7 ps (total -1,728 ps), hold -111.1 ps, 3 violations; run 10 routed, before any ECO: setup -114.5 ps, hold -64.8 ps, 3 violations | runs/engine_grt_9.rst, 3dd7203 and f06aad3 |
-| Engine sign-off | SIGNOFF PASS | not passed on run 9's ECO: slack, electrical, clocks, ir and routing stay open (signoff/pending); equiv, rtl and drc now pass, record fails until a run with --record, and crossings passes with the scan entry added after the run | runs/engine_grt_9.rst, c29d770 |
+| Engine global route | no overflow, timing nearly met | release run: 0 overflows, 5,051 s (design repair 1,504 s); setup -719.1 ps, hold -26.2 ps after the balance, chains and the bounded setup repair, all worst paths into tile inputs. Run 10 (before the tile views' slew limit): setup -127.0 ps, hold -59.0 ps | runs/release_1_0.rst, 9afb7aa; runs/engine_grt_9.rst |
+| Engine detailed routing and GDS | routed | release run: routed to GDS in 2,854 s at 12 threads, 3 violations; setup -781.8 ps, hold -51.9 ps before the ECO; its ECO had not finished at landing. Run 9 after its ECO: setup -101.7 ps, hold -111.1 ps | runs/release_1_0.rst, 9afb7aa; runs/engine_grt_9.rst |
+| Engine sign-off | SIGNOFF PASS | not passed on the release run's routed database before its ECO: slack (setup -781.9 ps at SS, hold -32.9 ps at FF) and electrical (335 slew pins) fail; clocks and ir now pass (VDD 1.72%, VSS 1.88%); equiv, power, bench, lvs and crossings pass; drc, routing, mutants and record had not finished | runs/release_1_0.rst, 9afb7aa |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
 | SLVT share | at most 28% of cells | 8.4% tile; engine 5.4% (run 9 after its ECO) | `make block-metrics-tile`, runs/tile_route_3.rst; `make block-metrics-engine`, run 9 ECO |
 | Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, run 9 after its ECO) | as above |
 | Idle power | at most 15% of full load | 16.73% on the final netlists of run 9's ECO and the tile with SPEF, TT (miss: the spine's ungated upper clock tree takes 7.30 of its 8.77 mW while idle); 12.72% within a tile | `make power-check` after run 9's ECO |
 | Half-load power | at most 60% of full load | 60.84% (miss; full load 142.3 mW of standard cells, SRAMs 44.2 mW by the fakeram model, an estimate) | as above |
-| Static IR drop | 0.6% tile, 2.4% engine | 0.397% VDD, 0.365% VSS tile; engine 2.25% VDD (pass), 2.87% VSS (miss) on run 9's ECO | runs/tile_route_3.rst; runs/engine_grt_9.rst |
+| Static IR drop | 0.6% tile, 2.4% engine | tile passes (release run; 0.397% VDD, 0.365% VSS in runs/tile_route_3.rst); engine 1.72% VDD, 1.88% VSS on the release run's routed database before its ECO | runs/release_1_0.rst; runs/tile_route_3.rst |
 | Coverage, lines and branches | 90% | tile 100% and 100%, engine 99.9% and 99.5% | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
 | Mutants caught | 85% of 30, 70% of 20 | engine 28 of 30 and 18 of 20, tile 29 of 30 and 17 of 20; engine survivors 16 and 20 and tile survivors 21 and 103 are argued in the run record "Engine and tile mutants, draw at d2ba92f" | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
 
 ## Open items
 
-- Engine timing. After run 9's ECO, setup misses by 101.7 ps (the
-  sequencer's run register to a label buffer gate's enable) and hold by
-  111.1 ps (the reset register, left too early by the global routes). Run
-  10's span rule and the reset register's second hang-up halved the hold
-  miss before any ECO (-64.8 ps routed); its ECO has not been run. On the global routes clock nets
-  detour through the congested spine centre, and the tree step's estimates
-  do not see it.
-- Flat timing finds pixel data into the far tile 334.3 ps short: one
-  buffer drives the wire across the spine to tile 7's input, and the
-  tile's view times the slow edge there at least 232 ps better than flat
-  timing does. The long spine-to-tile wires need repeaters, and the
-  engine's view-based slack is optimistic until then.
+- The release run of 9afb7aa had not finished when this landed: its engine
+  ECO, both levels' sign-off within `make signoff`, the own scripts and the
+  views had not run (runs/release_1_0.rst). Release 1.0 is not made.
+- Engine timing. The engine's routed database of the release run misses
+  setup by 781.9 ps at SS (465 endpoints), all on spine-to-tile inputs,
+  and hold by 32.9 ps at FF (1,301 endpoints); 335 pins exceed the slew
+  limit at SS (worst 2.295 ns at a buffer in front of tile 7). The cause
+  is the global routes of the long nets into the tiles, which detour
+  through the tiles' edge gcells on M2 and M3; see Status.
+- Flat timing had found pixel data into the far tile 334.3 ps short on run
+  9's ECO, which the view-based sign-off did not see; with the tile views'
+  input slew limit the engine's own timing now sees these paths. Flat
+  timing has not been run on the release run's databases.
 - Idle (16.73%) and half-load (60.84%) power miss their limits on the
   final netlists, because the spine's ungated upper clock tree, with the
   balance's delay chains and large drivers, runs on every cycle.
 - The ECO's SLVT swap made run 9's worst setup slack 9.1 ps worse; the
   cause has not been traced.
-- The committed flow no longer builds run 9: its tree step and global-route
-  step are run 10's (f06aad3 and after). Run 10 was routed by the flow's
-  make targets from its global-route database, not by `make route-engine`
-  from an empty build folder.
-- signoff/pending lists each engine check that the sign-off of run 9's ECO
-  did not pass, with its figure and cause.
+- The committed flow no longer builds run 9 or run 10: since 9afb7aa the
+  tile views carry the input slew limit, and the engine built on them is
+  the release run's.
+- signoff/pending lists each engine check that the engine's sign-off did
+  not pass, with its figure and cause, from the release run's routed
+  database where that run measured it.
 - The tile's insertion misses the plan's 260 ps by about 39 ps.
 - Mutant survivors engine 16 and 20 and tile 21 and 103 change no port
   value in the bench's simulator, and engine 16 would show only in a
