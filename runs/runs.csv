@@ -40,3 +40,7 @@ engine_grt_9 (routed),2026-12-23,281765c,slic_engine (routed tile's views),GDS (
 engine_eco_9,2026-12-24,3dd7203 with the naming fix of the next commit,slic_engine (routed tile's views),ECO to GDS and sign-off,-101.7,-1728.4,-111.1,0,3,91155.3,78225
 engine_grt_10,2026-12-24,f06aad3,slic_engine (routed tile's views),global route (not routed),-127.0,n/a,-59.0,0,n/a,n/a,n/a
 engine_grt_10 (routed),2026-12-24,f06aad3,slic_engine (routed tile's views),final report (no ECO),-114.5,-3403.3,-64.8,0,3,n/a,n/a
+release_1_0 (global route),2026-12-24,9afb7aa,slic_engine (routed tile's views with input slew limit),global route (bounded setup repair),-719.1,n/a,-26.2,0,n/a,n/a,n/a
+release_1_0 (routed),2026-12-24,9afb7aa,slic_engine (routed tile's views with input slew limit),GDS before ECO (sign-off slack check),-781.9,-32920.0,-32.9,0,3,n/a,n/a
+probe early run register,2026-12-24,9afb7aa with the run register clocked early,slic_engine (release run's placement),global route (stopped on 14 overflows),n/a,n/a,n/a,14,n/a,n/a,n/a
+probe tiles closed,2026-12-24,9afb7aa with tiles closed to global routing and 100 um wire split,slic_engine (release run's placement),global route (stopped on 34 overflows),n/a,n/a,n/a,34,n/a,n/a,n/a
