@@ -417,11 +417,13 @@ the engine's sign-off these are:
 Open misses
 -----------
 
-The engine is not signed off. Each check below is open on run 9 after its
-ECO (runs/engine_grt_9.rst), and its figures are those of the sign-off's
-pending list (``signoff/pending``). Run 10 adds the clock span rule and
-hangs the reset register ahead of the target again at global route, but its
-ECO and sign-off have not been run.
+The engine is not signed off. The first five rows below come from the
+sign-off command on the release run's routed engine ahead of its ECO
+(run record "Release run 1.0"); the others are still those of run 9 after
+its ECO, because the release run had not reached them. The figures match
+the sign-off's pending list (``signoff/pending``). On the release run the
+port-register skew, the clock slew and the static IR drop (VDD 1.72%,
+VSS 1.88%) pass.
 
 .. list-table::
    :header-rows: 1
@@ -433,35 +435,29 @@ ECO and sign-off have not been run.
      - Cause
    * - Setup slack
      - no negative slack
-     - -101.7 ps at SS on 113 endpoints
-     - the sequencer's run register to a label buffer gate's enable
+     - -781.9 ps at SS on 465 endpoints
+     - pixel and control data into the tiles. The long nets into the tiles
+       detour along the tiles' edge gcells on M2 and M3 (about 500 um and
+       723.5 ps of wire to tile 7), and the tile views' input slew limit
+       makes the engine's timing see them.
    * - Hold slack
      - no negative slack
-     - -127.8 ps at FF on 167 endpoints
-     - the early-clocked reset register to loader and request-queue
-       registers, left too early by the global routes
-   * - Slew
-     - 0.32 ns
-     - 50 pins over at SS, worst 0.6546 ns at
-       ``clkbuf_leaf_52_clk_regs/A``
-     - all on long nets of the register tree
-   * - Clocks
-     - port-register skew 44.45 ps, clock slew 60 ps at TT
-     - skew 177.2 ps at SS (6 of 732 port registers over), clock slew
-       68.8 ps at TT on 2 pins
-     - the reset port register at 982 ps against a mean of 805 ps. The
-       balance raises early registers to its target but cannot bring a late
-       one forward.
-   * - Static IR drop
-     - 2.4%
-     - VSS 2.87% (VDD passes at 2.25%), on the grid with M8 pairs every
-       10 um
-     - worst at the register tree's buffer ``clkbuf_2_0_0_clk_regs``
+     - -32.9 ps at FF on 1,301 endpoints, -24.1 ps at SS at
+       ``m_axi_bvalid``
+     - the update unit's divider registers, where the hold chains found too
+       little setup slack
+   * - Slew and capacitance
+     - 0.32 ns, 92.16 fF
+     - 335 pins over the slew limit at SS, worst 2.295 ns at
+       ``place27579/A``, 5 over the capacitance limit
+     - the same detoured wires, left unbuffered by the repair on the global
+       routes
    * - Routing
      - no violation
-     - 3 M4 spacing violations at SRAM ``read_data[0]`` pins
-     - center store bank 0 and the label and pixel buffers' high halves,
-       left after 25 rounds of detailed routing
+     - 3 M4 spacing violations
+     - at y 133.0 um, where the two SRAMs of the label buffer, the pixel
+       buffer and the center store meet, between the upper SRAM's
+       ``read_data[0]`` pin wire and the lower SRAM
    * - Flat timing
      - no negative slack
      - ``func`` slow setup -334.3 ps on 181 endpoints, ``func`` hold

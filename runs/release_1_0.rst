@@ -99,7 +99,12 @@ and detailed placement moved cells on 16,028 nets, which it routes again::
     [INFO FLW-0082] 16028 nets to route again.
 
 At 07:37, 84 minutes later, the ECO had printed nothing more, and the
-release run's sign-off, own scripts and views had not started.
+release run's sign-off, own scripts and views had not started. A
+backtrace of the ECO's process (gdb) showed it in the incremental global
+route that follows the edits (``GlobalRouter::endIncremental``, in
+FastRoute's maze routing): with 16,028 dirty nets on a design that routes
+close to its capacity, the incremental route is close to a whole global
+route. Run 9's ECO took 1,943 s in all.
 
 Sign-off of the routed databases
 --------------------------------
