@@ -138,6 +138,20 @@ electrical, routing, clocks, ir, equiv, lvs, bench, coverage and the
 rest). The engine's drc, routing, mutants and record checks had not
 finished when this record was written.
 
+Block metrics of the routed engine
+----------------------------------
+
+``scripts/block_metrics.sh --spef .../base/6_final.spef engine
+.../base/6_final.odb`` on the release run's routed engine before its ECO::
+
+    block_metrics: SLVT share of cells            4.9%                               at most 28%        PASS
+    block_metrics: flops behind clock gates       94.3% (13482 of 14292)             at least 90%       PASS
+    block_metrics: insertion delay min/mean/max   781.0 / 983.0 / 1058.7 ps          above 0, SPEF      PASS
+    block_metrics: skew at the flops (max - min)  277.7 ps                           report
+
+The flops' skew is 277.7 ps against 456.9 ps on run 9's ECO, and the
+insertion at the flops averages 983.0 ps (run 9: 858.2 ps).
+
 Probes beside the run
 ---------------------
 

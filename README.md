@@ -78,8 +78,8 @@ Figures name the run that made them. "Open" means not measured yet.
 | Engine detailed routing and GDS | routed | release run: routed to GDS in 2,854 s at 12 threads, 3 violations; setup -781.8 ps, hold -51.9 ps before the ECO; its ECO had not finished at landing. Run 9 after its ECO: setup -101.7 ps, hold -111.1 ps | runs/release_1_0.rst, 9afb7aa; runs/engine_grt_9.rst |
 | Engine sign-off | SIGNOFF PASS | not passed on the release run's routed database before its ECO: slack (setup -781.9 ps at SS, hold -32.9 ps at FF) and electrical (335 slew pins) fail; clocks and ir now pass (VDD 1.72%, VSS 1.88%); equiv, power, bench, lvs and crossings pass; drc, routing, mutants and record had not finished | runs/release_1_0.rst, 9afb7aa |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
-| SLVT share | at most 28% of cells | 8.4% tile; engine 5.4% (run 9 after its ECO) | `make block-metrics-tile`, runs/tile_route_3.rst; `make block-metrics-engine`, run 9 ECO |
-| Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, run 9 after its ECO) | as above |
+| SLVT share | at most 28% of cells | 8.4% tile; engine 4.9% (release run, routed, before its ECO; run 9 after its ECO 5.4%) | `make block-metrics-tile`, runs/tile_route_3.rst; `scripts/block_metrics.sh engine` on the release run's routed database, runs/release_1_0.rst |
+| Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, release run before its ECO, as on run 9 after its ECO) | as above |
 | Idle power | at most 15% of full load | 16.73% on the final netlists of run 9's ECO and the tile with SPEF, TT (miss: the spine's ungated upper clock tree takes 7.30 of its 8.77 mW while idle); 12.72% within a tile | `make power-check` after run 9's ECO |
 | Half-load power | at most 60% of full load | 60.84% (miss; full load 142.3 mW of standard cells, SRAMs 44.2 mW by the fakeram model, an estimate) | as above |
 | Static IR drop | 0.6% tile, 2.4% engine | tile passes (release run; 0.397% VDD, 0.365% VSS in runs/tile_route_3.rst); engine 1.72% VDD, 1.88% VSS on the release run's routed database before its ECO | runs/release_1_0.rst; runs/tile_route_3.rst |
