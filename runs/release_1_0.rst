@@ -133,10 +133,31 @@ bench, lvs,
 crossings
 =============== ============================================================
 
-The tile's sign-off passed every check that had finished by then (slack,
-electrical, routing, clocks, ir, equiv, lvs, bench, coverage and the
-rest). The engine's drc, routing, mutants and record checks had not
-finished when this record was written.
+The engine's drc, routing, mutants and record checks had not finished when
+this record was written.
+
+Flat timing of the routed engine
+--------------------------------
+
+``scripts/flat_timing.sh`` on the release run's routed engine (before its
+ECO) and its routed tile, each with its SPEF::
+
+    flat_timing:                 setup        setup  setup      hold         hold   hold
+    flat_timing:                WNS ps       TNS ps   ends    WNS ps       THS ps   ends
+    flat_timing: func slow      -768.7     -31913.5    451     -23.3      -1612.9    174
+    flat_timing: func fast      -445.3      -3023.1     26     -32.9     -14708.3   1563
+    flat_timing: shift slow     6440.6          0.0      0      10.4          0.0      0
+    flat_timing: shift fast     6644.0          0.0      0      -6.2         -8.3      4
+    flat_timing: FAIL (5 failures)
+
+The engine's sign-off through the tile views gave -781.9 ps at SS on the
+same database, 13.2 ps worse than flat timing: with the views written at
+the 120 ps input edge, view-based and flat timing now agree within the
+views' margin. On run 9 the views had been at least 232 ps optimistic.
+
+The tile's sign-off, run on the release run's tile, ended in SIGNOFF PASS
+(27 checks pass; setup +9.578 ps, hold +6.449 ps, as in
+runs/tile_route_3.rst).
 
 Block metrics of the routed engine
 ----------------------------------

@@ -97,10 +97,11 @@ Figures name the run that made them. "Open" means not measured yet.
   limit at SS (worst 2.295 ns at a buffer in front of tile 7). The cause
   is the global routes of the long nets into the tiles, which detour
   through the tiles' edge gcells on M2 and M3; see Status.
-- Flat timing had found pixel data into the far tile 334.3 ps short on run
-  9's ECO, which the view-based sign-off did not see; with the tile views'
-  input slew limit the engine's own timing now sees these paths. Flat
-  timing has not been run on the release run's databases.
+- Flat timing fails on the release run's routed engine (before its ECO)
+  and tile: func setup -768.7 ps at SS, hold -32.9 ps at FF, shift hold
+  -6.2 ps at FF. The engine's view-based sign-off now agrees with it within
+  13.2 ps (run 9: at least 232 ps apart), so the tile views' input slew
+  limit did what it was for (runs/release_1_0.rst).
 - Idle (16.73%) and half-load (60.84%) power miss their limits on the
   final netlists, because the spine's ungated upper clock tree, with the
   balance's delay chains and large drivers, runs on every cycle.
