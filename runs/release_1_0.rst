@@ -159,6 +159,26 @@ The tile's sign-off, run on the release run's tile, ended in SIGNOFF PASS
 (27 checks pass; setup +9.578 ps, hold +6.449 ps, as in
 runs/tile_route_3.rst).
 
+Power of the routed engine
+--------------------------
+
+``scripts/power_ratios.sh`` with the release run's routed engine (before
+its ECO) and tile, each with its SPEF, at TT (columns in mW; the SRAM
+figures rest on the typical-only fakeram model and are estimates)::
+
+    window level    registers      clock  combinational       SRAM      cells      total
+    full   spine        4.298     12.097          9.950     44.223     26.345     70.568
+    full   engine      43.881     56.642         44.058     44.223    144.581    188.804
+    idle   spine        1.308      7.316          0.161     19.960      8.785     28.745
+    idle   engine       5.087     18.223          0.518     19.960     23.828     43.788
+    half   engine      25.489     38.121         24.065     35.287     87.675    122.962
+    engine cells, idle 16.48% and half load 60.64% of full load
+    power_ratios: FAIL
+
+Both ratios still miss (run 9's ECO: 16.73% and 60.84%). While idle the
+spine's clock network takes 7.316 of its 8.785 mW, as before: the upper
+tree above the gates, with the balance's delay chains, runs on every cycle.
+
 Block metrics of the routed engine
 ----------------------------------
 
