@@ -22,11 +22,13 @@ build folder (runs/release_1_0.rst), was started at the beginning of the
 session. It rebuilt the tile, routed the engine and was still in the
 engine's ECO stage when this landed, so its own sign-off, scripts and
 views had not run. The figures below marked "release run" come from the
-sign-off command run separately on that run's databases: the tile's
-routed ECO database and the engine's routed database ahead of its ECO.
+sign-off command and the project's flat-timing, power and block-metrics
+scripts, run separately on that run's databases: the tile's routed ECO
+database and the engine's routed database ahead of its ECO.
 
-The tile is signed off (SIGNOFF PASS, runs/tile_route_3.rst), and the
-release run rebuilt it with the same result in its sign-off checks.
+The tile is signed off (SIGNOFF PASS, runs/tile_route_3.rst). The release
+run rebuilt it from an empty build folder, and its sign-off gave SIGNOFF
+PASS again with the same slack (setup +9.6 ps, hold +6.4 ps).
 
 The engine is routed, with 3 routing violations, and misses setup by
 781.9 ps at SS on 465 endpoints. Since 9afb7aa the tile's timing views
