@@ -72,7 +72,7 @@ Figures name the run that made them. "Open" means not measured yet.
 |---|---|---|---|
 | Throughput, three streams | at least 4.15 Gpixel/s | 4.508 | sign-off bench `workload`, 838727c |
 | Half-load window rate | tiles busy half the time | 2.250 Gpixel/s, 50.0% of peak (full-load window 99.8%) | sign-off bench `workload`, 838727c |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass, the rest not applicable); setup +9.6 ps, hold +6.4 ps; repeated from an empty build folder with the same figures, and rebuilt by the release run, whose sign-off checks passed | runs/tile_route_3.rst; `signoff run signoff/slic_tile.toml` at 281765c (tile flow of 8a4803c) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass, the rest not applicable); setup +9.6 ps, hold +6.4 ps; repeated from an empty build folder with the same figures, and rebuilt by the release run, whose sign-off gave SIGNOFF PASS again (27 checks; the lock check is not applicable in the clean clone) | runs/tile_route_3.rst; `signoff run signoff/slic_tile.toml` at 281765c (tile flow of 8a4803c) |
 | Tile insertion, clock pin to registers | at most 260 ps (plan) | 281.2 / 298.3 / 320.6 ps min / mean / max, skew 39.4 ps (miss of the plan's target) | `make block-metrics-tile`, runs/tile_route_3.rst |
 | Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
 | Engine tree step | hold fixed at the skew | run 9: 1,431 hold buffers, 411 s, setup -23.0 ps, registers 709 to 850 ps (5% to 95% within 712 to 743 ps) on placement estimates. Run 10 (span rule): 172 hold buffers, setup -28.7 ps, registers 783 to 876 ps | runs/engine_grt_9.rst, 281765c and f06aad3 |
