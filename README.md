@@ -18,8 +18,8 @@ doc/integration.rst. Run records are in runs/.
 
 The design is not signed off, and release 1.0 has not been made. The
 release run, `make signoff` from a clean clone of 9afb7aa with an empty
-build folder (runs/release_1_0.rst), was started at the beginning of the
-session. It rebuilt the tile, routed the engine and was still in the
+build folder (runs/release_1_0.rst), was started at 02:52 on 2026-12-24.
+It rebuilt the tile, routed the engine and was still in the
 engine's ECO stage when this landed, so its own sign-off, scripts and
 views had not run. The figures below marked "release run" come from the
 sign-off command and the project's flat-timing, power and block-metrics
