@@ -128,13 +128,15 @@ clocks          passes (port-register skew and clock slew within limits);
                 fails only because signoff/pending still listed it
 ir              passes: VDD 1.72%, VSS 1.88% (run 9's ECO: 2.25% and
                 2.87%); fails only because signoff/pending still listed it
-equiv, power,   pass
-bench, lvs,
+routing         3 M4 spacing violations (the pending row's)
+equiv, rtl,     pass
+power, bench,
+gatesim, lvs,
 crossings
 =============== ============================================================
 
-The engine's drc, routing, mutants and record checks had not finished when
-this record was written.
+The engine's drc, mutants and record checks had not finished when this
+record was written.
 
 Flat timing of the routed engine
 --------------------------------
