@@ -19,8 +19,10 @@ utl::info FLW 80 [format "Routed: setup %.1f ps, hold %.1f ps." \
 # The router's incremental mode must start ahead of the edits.
 global_route -start_incremental
 set before {}
+set masters {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 remove_fillers
 
@@ -88,13 +90,37 @@ utl::info FLW 81 "Upsized $upsized drivers of nets over their slew limit."
 # Chain hold at the endpoints that still miss it
 lassign [hold_chains 5 10 18 BUFx2_ASAP7_75t_L] chains buffers skipped
 
-# Legalize, then route what moved
+# Legalize only the new and resized cells, then route what moved
+# Unchanged cells are locked while detailed placement runs. Left free, it moved cells on 16,028
+# nets of the release run, and the incremental global route of those nets had not ended after two
+# hours (run record "Release run 1.0").
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+utl::info FLW 103 "Locked [llength $locked] unchanged cells for detailed placement."
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    # A cell whose master changed beyond its threshold voltage has other pin shapes, even where it
+    # kept its place.
+    set resized 0
+    if {[dict exists $masters $name]} {
+        regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {} old_cell
+        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_cell
+        set resized [expr {$old_cell ne $new_cell}]
+    }
     if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]
-        || [string match hold_chain_* $name]} {
+        || $resized || [string match hold_chain_* $name]} {
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
