@@ -90,6 +90,110 @@ utl::info FLW 81 "Upsized $upsized drivers of nets over their slew limit."
 # Chain hold at the endpoints that still miss it
 lassign [hold_chains 5 10 18 BUFx2_ASAP7_75t_L] chains buffers skipped
 
+# Delay the short branch of the endpoints that a chain in front of them would break for setup
+# The update unit's divider registers miss hold at the fast corner by up to 32.9 ps through two
+# gates from the staging registers, while the long subtract path into the same pins leaves them
+# only 23 to 36 ps of setup at the slow corner, so hold_chains leaves them out (release run's
+# routed database). A chain at an input pin further back on the short path, whose worst setup
+# path has room for it, delays that path alone.
+proc hold_branches {margin fast_step slow_step master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {$margin * 1e-12}]]
+    # Collect each endpoint's input pins on its hold path before any edit, from the endpoint back
+    # to the launching clock pin
+    set plans {}
+    foreach path_end $ends {
+        set pins {}
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            if {[string match */CLK $name] || [string first / $name] < 0} {
+                break
+            }
+            # Stop at the launching register, SRAM, tile or clock gate, or the walk would go on
+            # into the clock tree
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            set direction [get_property $pin direction]
+            if {$direction eq "output"
+                && [regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram|slic_tile)} $cell]} {
+                break
+            }
+            if {$direction eq "input"} {
+                lappend pins $pin
+            }
+        }
+        lappend plans [list [$path_end pin] $pins]
+    }
+    set fixed 0
+    set buffers 0
+    set left 0
+    foreach plan $plans {
+        lassign $plan end_pin pins
+        set slack [get_property $end_pin slack_min]
+        if {$slack eq "" || $slack >= $margin} {
+            continue
+        }
+        set stages [expr {int(ceil(($margin - $slack) / $fast_step))}]
+        set chosen ""
+        foreach pin $pins {
+            set setup [get_property $pin slack_max]
+            if {$setup eq "" || $setup > 1e6} {
+                set setup 1e6
+            }
+            # Keep half of the setup slack through the pin, as hold_chains does
+            if {$stages * $slow_step <= $setup / 2.0} {
+                set chosen $pin
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            if {$left < 8} {
+                utl::info FLW 105 [format "No branch with setup room for %d buffers before %s (hold %.1f ps)." \
+                    $stages [get_full_name $end_pin] $slack]
+            }
+            incr left
+            continue
+        }
+        set name [get_full_name $chosen]
+        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || [$inst isFixed]} {
+            incr left
+            continue
+        }
+        set term [$inst findITerm $pin_name]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            incr left
+            continue
+        }
+        set net [$term getNet]
+        lassign [$inst getLocation] x y
+        $term disconnect
+        set index 0
+        while {[$block findInst "hold_branch_${index}_0"] ne "NULL"} {
+            incr index
+        }
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set buffer [odb::dbInst_create $block $master "hold_branch_${index}_$stage"]
+            set output [odb::dbNet_create $block "hold_branch_${index}_${stage}_net"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $output
+        }
+        $term connect $net
+        incr fixed
+        incr buffers $stages
+    }
+    utl::info FLW 106 "Hold branches: $fixed endpoints, $buffers buffers; $left endpoints left."
+    return [list $fixed $buffers $left]
+}
+hold_branches 5 10 18 BUFx2_ASAP7_75t_L
+utl::info FLW 107 [format "After the hold chains: setup %.1f ps, hold %.1f ps." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
 # Legalize only the new and resized cells, then route what moved
 # Unchanged cells are locked while detailed placement runs. Left free, it moved cells on 16,028
 # nets of the release run, and the incremental global route of those nets had not ended after two
@@ -104,6 +208,18 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 103 "Locked [llength $locked] unchanged cells for detailed placement."
+# Keep a site free on each side of every new or resized cell
+# A new cell abutting a locked one took the access point of its neighbour's pin, and the detailed
+# route stopped with DRT-1231 at a scan flop's SE pin that the ECO had not touched (probe of this
+# stage on the release run's routed database).
+set padded 0
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+        dpl::set_padding_inst $inst 1 1
+        incr padded
+    }
+}
+utl::info FLW 108 "Padded $padded new and resized cells by one site on each side."
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -120,7 +236,7 @@ foreach inst [$block getInsts] {
         set resized [expr {$old_cell ne $new_cell}]
     }
     if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]
-        || $resized || [string match hold_chain_* $name]} {
+        || $resized || [string match hold_chain_* $name] || [string match hold_branch_* $name]} {
         foreach term [$inst getITerms] {
             set net [$term getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -137,7 +253,40 @@ foreach net [dict values $touched] {
 utl::info FLW 82 "[dict size $touched] nets to route again."
 check_placement -verbose
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+
+# Route, and clear the nets of any pin left without an access point
+# An ECO's detailed route can stop with DRT-1231 at a pin of a cell next to the edits. Its nets are
+# routed again with the rest, up to three times.
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                           -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set cleared {}
+    global_route -start_incremental
+    foreach {match pin_name} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            continue
+        }
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                lappend cleared [$net getName]
+            }
+        }
+    }
+    if {$attempt >= 3 || ![llength $cleared]} {
+        utl::error FLW 109 "Detailed routing failed on attempt $attempt: $message"
+    }
+    utl::info FLW 110 "Detailed routing stopped at pins without access point; routing [llength $cleared] of their nets again: [lrange $cleared 0 9]"
+    global_route -end_incremental
+}
 
 # Give every net that shares a cell's name a name of its own
 # Earlier steps named each hold chain's nets after its buffers. In Verilog a net and a cell of one
