@@ -46,13 +46,6 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/slic_engine/reserved_tracks.tcl
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/slic_engine/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/slic_engine/pre_grt.tcl
-# Give the timing-critical nets preference while global routing removes overflow
-# The release run's first global route needed 28 extra iterations to remove its overflow, and in
-# them a net of pixel data for tile 7 went round tile 6 through the free strip at the tile's edge,
-# about 500 um for 152 um between its pins (723.5 ps of wire; run record "Release run 1.0"). The
-# stock arguments give no net preference. The worst 10% of nets by slack are kept first.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-	-critical_nets_percentage 10
 
 # Scan
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/slic_engine/scan_swap.tcl

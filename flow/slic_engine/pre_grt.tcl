@@ -18,15 +18,6 @@ set_global_routing_layer_adjustment M4-M7 0.10
 # without hold repair"), so hold is left to the chains, once before and once after setup repair.
 source $::env(REBALANCE_TCL)
 
-# Time the placed tree before routing
-# The router ranks nets by slack for its critical-net preference (config.mk, GLOBAL_ROUTE_ARGS),
-# so it needs the tree's latencies and the placement's wire estimates. Both are set again after
-# the route.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-utl::info FLW 104 [format "Before global route: setup %.1f ps, hold %.1f ps." \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-
 proc ::repair_timing_helper { args } {
   # Keep the routed and design-repaired database, so that the steps below can be tried again
   # without the 50 minutes of routing and repair ahead of them
