@@ -84,7 +84,10 @@ GDS_ONLY = {"ADDITIONAL_GDSOAS", "GDSOAS_FILES", "GDS_FILES", "ADDITIONAL_GDS"}
 IGNORED = {"DESIGN_CONFIG", "WORK_HOME", "FLOW_VARIANT", "OBJECTS_DIR", "RESULTS_DIR",
            "RESULTS_ODB", "RESULTS_DEF", "RESULTS_GDS", "RESULTS_OAS", "RESULTS_V",
            "LOG_DIR", "REPORTS_DIR", "DESIGN_DIR", "SCRIPTS_DIR", "UTILS_DIR",
-           "PLATFORM_DIR", "FLOW_HOME", "RUN_SCRIPT", "RUN_LOG_NAME_STEM"}
+           "PLATFORM_DIR", "FLOW_HOME", "RUN_SCRIPT", "RUN_LOG_NAME_STEM",
+           # The project's own thread settings, which make passes on to ORFS when they are given
+           # on its command line; the thread count that a step runs at is keyed as threads=
+           "ENGINE_CORES", "SIDE_CORES"}
 
 
 def say(text):

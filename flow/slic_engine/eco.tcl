@@ -24,6 +24,21 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
     dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# Each net's pins, so that a net whose pins the repairs change is routed again even where none of
+# its cells moved
+proc net_pins {net} {
+    set pins {}
+    foreach term [$net getITerms] {
+        lappend pins "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    return [lsort $pins]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+}
 remove_fillers
 
 # Swap the failing setup paths to SLVT
@@ -33,7 +48,21 @@ slvt_swap 5.0 3000 4
 utl::info FLW 83 [format "After the SLVT swap: setup %.1f ps, hold %.1f ps." \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# Upsize the drivers of nets over the slew limit
+# Buffer the nets over their slew and capacitance limits, then repair setup
+# The release run's routed database had 335 pins over the slew limit, most on long spine-to-tile
+# wires that the global route had taken round a tile (up to 2.2 ns of slew at a tile's input
+# buffer). Upsizing a driver does not mend such a wire; repeaters on it do. The repair works on
+# placement estimates for the nets that it changes and on the extracted parasitics for the rest
+# (EST-0027). The setup repair is bounded as at global route.
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+utl::info FLW 111 [format "After design repair: setup %.1f ps, hold %.1f ps." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+repair_timing -setup -repair_tns 10 -max_passes 30 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+utl::info FLW 112 [format "After setup repair: setup %.1f ps, hold %.1f ps." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Upsize the drivers of nets still over the slew limit
 # Drivers whose loads see more than 290 ps at the slow corner (the libraries' limit is 320 ps), or
 # more than 108 ps at a tile's inputs (the tile views' max_transition is 120 ps), get the next drive
 # strength of their own cell, and detailed placement makes room.
@@ -90,106 +119,7 @@ utl::info FLW 81 "Upsized $upsized drivers of nets over their slew limit."
 # Chain hold at the endpoints that still miss it
 lassign [hold_chains 5 10 18 BUFx2_ASAP7_75t_L] chains buffers skipped
 
-# Delay the short branch of the endpoints that a chain in front of them would break for setup
-# The update unit's divider registers miss hold at the fast corner by up to 32.9 ps through two
-# gates from the staging registers, while the long subtract path into the same pins leaves them
-# only 23 to 36 ps of setup at the slow corner, so hold_chains leaves them out (release run's
-# routed database). A chain at an input pin further back on the short path, whose worst setup
-# path has room for it, delays that path alone.
-proc hold_branches {margin fast_step slow_step master_name} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max [expr {$margin * 1e-12}]]
-    # Collect each endpoint's input pins on its hold path before any edit, from the endpoint back
-    # to the launching clock pin
-    set plans {}
-    foreach path_end $ends {
-        set pins {}
-        foreach pin [[$path_end path] pins] {
-            set name [get_full_name $pin]
-            if {[string match */CLK $name] || [string first / $name] < 0} {
-                break
-            }
-            # Stop at the launching register, SRAM, tile or clock gate, or the walk would go on
-            # into the clock tree
-            set cell [get_property [get_cells -of_objects $pin] ref_name]
-            set direction [get_property $pin direction]
-            if {$direction eq "output"
-                && [regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram|slic_tile)} $cell]} {
-                break
-            }
-            if {$direction eq "input"} {
-                lappend pins $pin
-            }
-        }
-        lappend plans [list [$path_end pin] $pins]
-    }
-    set fixed 0
-    set buffers 0
-    set left 0
-    foreach plan $plans {
-        lassign $plan end_pin pins
-        set slack [get_property $end_pin slack_min]
-        if {$slack eq "" || $slack >= $margin} {
-            continue
-        }
-        set stages [expr {int(ceil(($margin - $slack) / $fast_step))}]
-        set chosen ""
-        foreach pin $pins {
-            set setup [get_property $pin slack_max]
-            if {$setup eq "" || $setup > 1e6} {
-                set setup 1e6
-            }
-            # Keep half of the setup slack through the pin, as hold_chains does
-            if {$stages * $slow_step <= $setup / 2.0} {
-                set chosen $pin
-                break
-            }
-        }
-        if {$chosen eq ""} {
-            if {$left < 8} {
-                utl::info FLW 105 [format "No branch with setup room for %d buffers before %s (hold %.1f ps)." \
-                    $stages [get_full_name $end_pin] $slack]
-            }
-            incr left
-            continue
-        }
-        set name [get_full_name $chosen]
-        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-        if {$inst eq "NULL" || [$inst isFixed]} {
-            incr left
-            continue
-        }
-        set term [$inst findITerm $pin_name]
-        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-            incr left
-            continue
-        }
-        set net [$term getNet]
-        lassign [$inst getLocation] x y
-        $term disconnect
-        set index 0
-        while {[$block findInst "hold_branch_${index}_0"] ne "NULL"} {
-            incr index
-        }
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set buffer [odb::dbInst_create $block $master "hold_branch_${index}_$stage"]
-            set output [odb::dbNet_create $block "hold_branch_${index}_${stage}_net"]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm Y] connect $output
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            set net $output
-        }
-        $term connect $net
-        incr fixed
-        incr buffers $stages
-    }
-    utl::info FLW 106 "Hold branches: $fixed endpoints, $buffers buffers; $left endpoints left."
-    return [list $fixed $buffers $left]
-}
+# Delay the short branch where a chain at the endpoint would break setup (rebalance.tcl)
 hold_branches 5 10 18 BUFx2_ASAP7_75t_L
 utl::info FLW 107 [format "After the hold chains: setup %.1f ps, hold %.1f ps." \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -198,11 +128,17 @@ utl::info FLW 107 [format "After the hold chains: setup %.1f ps, hold %.1f ps." 
 # Unchanged cells are locked while detailed placement runs. Left free, it moved cells on 16,028
 # nets of the release run, and the incremental global route of those nets had not ended after two
 # hours (run record "Release run 1.0").
+# A cell whose master changed only in its threshold voltage keeps its outline and pins, and is
+# locked too.
+proc cell_stem {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+    return $stem
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        && [cell_stem [dict get $masters $name]] eq [cell_stem [[$inst getMaster] getName]]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -231,9 +167,7 @@ foreach inst [$block getInsts] {
     # kept its place.
     set resized 0
     if {[dict exists $masters $name]} {
-        regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {} old_cell
-        regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} new_cell
-        set resized [expr {$old_cell ne $new_cell}]
+        set resized [expr {[cell_stem [dict get $masters $name]] ne [cell_stem [[$inst getMaster] getName]]}]
     }
     if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]
         || $resized || [string match hold_chain_* $name] || [string match hold_branch_* $name]} {
@@ -243,6 +177,12 @@ foreach inst [$block getInsts] {
                 dict set touched [$net getName] $net
             }
         }
+    }
+}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && (![dict exists $pins_before [$net getName]]
+                              || [dict get $pins_before [$net getName]] ne [net_pins $net])} {
+        dict set touched [$net getName] $net
     }
 }
 foreach net [dict values $touched] {

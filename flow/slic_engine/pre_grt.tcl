@@ -1,12 +1,39 @@
 # Engine global routing
 
-# Free 5% more of M4 to M7
-# The floorplan's setting (fastroute.tcl, 15% on M4 to M7) also guides the placer. At 15% the
-# engine's first global route after its tree kept about 2,000 overflows after five extra
-# iterations, 90% of them on M4 and M6 over the accumulator and center-store SRAMs (x 240 to
-# 360 um), where the SRAMs block M2 and M4 and every horizontal bus between the east tiles and the
-# spine's west units crosses on M6. Global routing alone takes 10%.
-set_global_routing_layer_adjustment M4-M7 0.10
+# Derate the layers less, and close the tiles to global routing
+# The floorplan's setting (fastroute.tcl, 25% on M2 and M3, 15% on M4 to M7) also guides the
+# placer. The tiles' abstracts leave a strip of about 1 um free along their sides and their far
+# edge on M2 to M6, and the router sent spine nets round the tiles through it while it removed
+# overflow: on the release run a pixel net to tile 7 ran about 500 um round tile 6 for 152 um
+# between its pins, 723.5 ps of wire. Each tile row is closed on M2 to M6 from 3 um beyond its
+# outer tiles' sides to 5 um short of its spine edge, where the tiles' pins are reached, and
+# global routing takes 15% of M2 and M3 and 5% of M4 to M7. From the release run's tree this
+# routed with no overflow after 13 extra iterations in 9 minutes (28 in 29 minutes before), 4.4%
+# less wire, no net into a tile more than 56 um over its half perimeter, and setup at -145.5 ps
+# on the global routes before any repair (run record "Engine global-route probes").
+set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M4-M7 0.05
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "slic_tile"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {max([ord::dbu_to_microns [$die xMin]], [ord::dbu_to_microns [$box xMin]] - 3.0)}]
+    set x1 [expr {min([ord::dbu_to_microns [$die xMax]], [ord::dbu_to_microns [$box xMax]] + 3.0)}]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {[$box yMax] < $middle} {
+        set y1 [expr {$y1 - 5.0}]
+    } else {
+        set y0 [expr {$y0 + 5.0}]
+    }
+    foreach layer {M2 M3 M4 M5 M6} {
+        set_global_routing_region_adjustment [list $x0 $y0 $x1 $y1] -layer $layer -adjustment 1.0
+    }
+}
 
 # Balance the clock on the global routes, then repair setup
 # The tree step balances on placement estimates. On the global routes its ungated registers came
@@ -92,6 +119,7 @@ proc ::repair_timing_helper { args } {
   estimate_parasitics -global_routing
   global_route -start_incremental
   hold_chains 10 10 18 BUFx2_ASAP7_75t_L
+  hold_branches 10 10 18 BUFx2_ASAP7_75t_L
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -placement

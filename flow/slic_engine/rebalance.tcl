@@ -330,6 +330,107 @@ proc hold_chains {margin fast_step slow_step master_name} {
     return [list $chains $buffers $skipped]
 }
 
+# Delay the short branch of the endpoints that a chain in front of them would break for setup
+# The update unit's divider registers miss hold at the fast corner by up to 32.9 ps through two
+# gates from the staging registers, while the long subtract path into the same pins leaves them
+# only 23 to 36 ps of setup at the slow corner, so hold_chains leaves them out (release run's
+# routed database). A chain at an input pin further back on the short path, whose worst setup
+# path has room for it, delays that path alone.
+proc hold_branches {margin fast_step slow_step master_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max [expr {$margin * 1e-12}]]
+    # Collect each endpoint's input pins on its hold path before any edit, from the endpoint back
+    # to the launching clock pin
+    set plans {}
+    foreach path_end $ends {
+        set pins {}
+        foreach pin [[$path_end path] pins] {
+            set name [get_full_name $pin]
+            if {[string match */CLK $name] || [string first / $name] < 0} {
+                break
+            }
+            # Stop at the launching register, SRAM, tile or clock gate, or the walk would go on
+            # into the clock tree
+            set cell [get_property [get_cells -of_objects $pin] ref_name]
+            set direction [get_property $pin direction]
+            if {$direction eq "output"
+                && [regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram|slic_tile)} $cell]} {
+                break
+            }
+            if {$direction eq "input"} {
+                lappend pins $pin
+            }
+        }
+        lappend plans [list [$path_end pin] $pins]
+    }
+    set fixed 0
+    set buffers 0
+    set left 0
+    foreach plan $plans {
+        lassign $plan end_pin pins
+        set slack [get_property $end_pin slack_min]
+        if {$slack eq "" || $slack >= $margin} {
+            continue
+        }
+        set stages [expr {int(ceil(($margin - $slack) / $fast_step))}]
+        set chosen ""
+        foreach pin $pins {
+            set setup [get_property $pin slack_max]
+            if {$setup eq "" || $setup > 1e6} {
+                set setup 1e6
+            }
+            # Keep half of the setup slack through the pin, as hold_chains does
+            if {$stages * $slow_step <= $setup / 2.0} {
+                set chosen $pin
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            if {$left < 8} {
+                utl::info FLW 105 [format "No branch with setup room for %d buffers before %s (hold %.1f ps)." \
+                    $stages [get_full_name $end_pin] $slack]
+            }
+            incr left
+            continue
+        }
+        set name [get_full_name $chosen]
+        regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        if {$inst eq "NULL" || [$inst isFixed]} {
+            incr left
+            continue
+        }
+        set term [$inst findITerm $pin_name]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            incr left
+            continue
+        }
+        set net [$term getNet]
+        lassign [$inst getLocation] x y
+        $term disconnect
+        set index 0
+        while {[$block findInst "hold_branch_${index}_0"] ne "NULL"} {
+            incr index
+        }
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set buffer [odb::dbInst_create $block $master "hold_branch_${index}_$stage"]
+            set output [odb::dbNet_create $block "hold_branch_${index}_${stage}_net"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set net $output
+        }
+        $term connect $net
+        incr fixed
+        incr buffers $stages
+    }
+    utl::info FLW 106 "Hold branches: $fixed endpoints, $buffers buffers; $left endpoints left."
+    return [list $fixed $buffers $left]
+}
+
 # Split the clock nets whose registers see too much slew
 # The tree builder ends some gated branches on one buffer that drives registers spread over 70 um
 # or more. Their clock pins saw up to 176 ps of slew at the typical corner, against a limit of
