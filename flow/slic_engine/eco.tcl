@@ -121,8 +121,8 @@ lassign [hold_chains 5 10 18 BUFx2_ASAP7_75t_L] chains buffers skipped
 
 # Delay the short branch where a chain at the endpoint would break setup (rebalance.tcl)
 hold_branches 5 10 18 BUFx2_ASAP7_75t_L
-utl::info FLW 107 [format "After the hold chains: setup %.1f ps, hold %.1f ps." \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+# No timing is printed after the hold edits: the edited nets' parasitics are stale in this session,
+# and one probe read -1701.5 ps of setup here that a fresh session did not repeat (-753.1 ps).
 
 # Legalize only the new and resized cells, then route what moved
 # Unchanged cells are locked while detailed placement runs. Left free, it moved cells on 16,028
