@@ -44,3 +44,9 @@ release_1_0 (global route),2026-12-24,9afb7aa,slic_engine (routed tile's views w
 release_1_0 (routed),2026-12-24,9afb7aa,slic_engine (routed tile's views with input slew limit),GDS before ECO (sign-off slack check),-781.9,-32920.0,-32.9,0,3,n/a,n/a
 probe early run register,2026-12-24,9afb7aa with the run register clocked early,slic_engine (release run's placement),global route (stopped on 14 overflows),n/a,n/a,n/a,14,n/a,n/a,n/a
 probe tiles closed,2026-12-24,9afb7aa with tiles closed to global routing and 100 um wire split,slic_engine (release run's placement),global route (stopped on 34 overflows),n/a,n/a,n/a,34,n/a,n/a,n/a
+probe critical nets,2026-12-24,70ead95,slic_engine (release run's tree),first global route (same routes as the release run),n/a,n/a,n/a,0,n/a,n/a,n/a
+probe release derating,2026-12-24,9afb7aa (scratch script),slic_engine (release run's tree),first global route before repair,-871.2,n/a,-104.2,0,n/a,n/a,n/a
+probe less derating,2026-12-24,9afb7aa (scratch script),slic_engine (release run's tree),first global route before repair,-727.3,n/a,-104.4,0,n/a,n/a,n/a
+probe tiles closed 5 um,2026-12-24,9afb7aa (scratch script),slic_engine (release run's tree),first global route before repair,-145.5,n/a,-93.8,0,n/a,n/a,n/a
+probe ECO locked,2026-12-24,0b6b860 and 7ece20c,slic_engine (release run's routed database),ECO (stopped at DRT-1231 in detailed route),-753.1,n/a,n/a,n/a,n/a,n/a,n/a
+probe ECO repairs,2026-12-24,923c467 (branch of 9afb7aa),slic_engine (release run's routed database),ECO after setup repair,-584.8,n/a,-62.9,n/a,n/a,n/a,n/a
