@@ -94,6 +94,12 @@ utl::info FLW 35 "Removed $removed rows beside the tile rows."
 # the east pins.
 set spine_center [expr {($south + $height + $north) / 2}]
 set pair_gap 18
+# Stacked SRAMs stand 0.54 um apart
+# Each fakeram_256x64's rd_out[0] pin lies on M4 0.048 um above its lower edge, and the SRAM below
+# obstructs M4 up to its upper edge. Stacked flush, the pin's wire broke M4 spacing against the
+# lower SRAM at all three stacks after 25 rounds of detailed routing on runs 2, 3, 9, 10 and the
+# release run (runs/release_1_0.rst).
+set stack_gap [ord::microns_to_dbu 0.54]
 set group_gap 16
 set plan [list \
     {space 40} \
@@ -113,12 +119,20 @@ foreach item $plan {
     set x [snap $x [$core xMin] $site]
     set column_width 0
     set stack [lmap member $members {$block findInst [lindex [dict get $srams $key] $member]}]
-    set total 0
+    set total [expr {([llength $stack] - 1) * $stack_gap}]
     foreach sram $stack {
         set total [expr {$total + [[$sram getMaster] getHeight]}]
     }
     set y [snap [expr {$spine_center - $total / 2}] [$core yMin] $row_height]
+    set first 1
     foreach sram $stack {
+        if {!$first} {
+            # Keep cells out of the gap between the two SRAMs of a stack
+            set gap_x1 [expr {$x + [[$sram getMaster] getWidth]}]
+            odb::dbBlockage_create $block $x $y $gap_x1 [expr {$y + $stack_gap}]
+            set y [expr {$y + $stack_gap}]
+        }
+        set first 0
         place_macro -macro_name [$sram getName] -orientation $orient \
             -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         set y [expr {$y + [[$sram getMaster] getHeight]}]
