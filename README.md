@@ -90,6 +90,22 @@ Figures name the run that made them. "Open" means not measured yet.
 
 ## Open items
 
+Flow changes after the release run, not yet measured end to end (the figures in this README
+still come from the release run of 9afb7aa; runs/engine_grt_probes.rst):
+
+- The engine's global route closes the tile rows on M2 to M6 but for 5 um at their spine edge and
+  derates M2 and M3 by 15% and M4 to M7 by 5%. From the release run's tree this took the first
+  global route from -871.2 ps to -145.5 ps of setup before repair, with no net into a tile more
+  than 56 um over its half perimeter (6 nets up to 389 um before), in 9 minutes instead of 33.
+  An engine run from that global route had not finished detailed routing when this was written.
+- The engine ECO locks unchanged cells around detailed placement, pads new cells, routes again
+  after DRT-1231, repairs slew and setup before its hold chains, and delays short hold branches
+  (hold_branches); on the release run's routed database it reached -584.8 ps of setup before its
+  hold edits. It has not yet finished on a routed database.
+- The two SRAMs of each stack stand 0.54 um apart (floorplan only checked to macro placement), for
+  the 3 M4 spacing violations at their rd_out[0] pins.
+- make signoff runs the tile's sign-off beside the engine's flow; not yet run.
+
 - The release run of 9afb7aa had not finished when this landed: its engine
   ECO, both levels' sign-off within `make signoff`, the own scripts and the
   views had not run (runs/release_1_0.rst). Release 1.0 is not made.
