@@ -241,7 +241,9 @@ def main():
                              [f"VIEW_CORNER={corner}", f"VIEW_SOURCE={source}"], [sdc, flow_sdc])
     elif options.last in ("eco", "eco-views"):
         # Run the ECO variant from the routed base run, then its final report and GDS
-        key = run.through("6_gds")
+        # The engine's ECO extracts the routed database itself, so its base run stops after fill;
+        # its final report and GDS took about 10 minutes that nothing reads.
+        key = run.through("6_1_fill" if options.design == "slic_engine" else "6_gds")
         eco = Run(options.design, "eco", options.threads, settings)
         source = BUILD / "results" / PLATFORM / options.design / "base"
         # The engine's ECO sources the shared threshold swap

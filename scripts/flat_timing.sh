@@ -140,6 +140,9 @@ for entry in "${sessions[@]}"; do
     failures+=("$tag has unannotated nets")
   fi
   if [ "$1" = flat ]; then
+    for key in edge_setup edge_hold; do
+      [ -n "$(value "$tag" $key)" ] || failures+=("$tag has no $key")
+    done
     [ "$(value "$tag" tiles)" = 8 ] || failures+=("$tag has $(value "$tag" tiles) tile instances, not 8")
     [ "$(value "$tag" setup_violations)" = 0 ] || failures+=("$tag setup")
     [ "$(value "$tag" hold_violations)" = 0 ] || failures+=("$tag hold")
@@ -149,9 +152,11 @@ done
 # Print the table
 {
   echo "Flat timing, parasitics $parasitics$([ "$bad" -eq 1 ] && echo ", bad case")"
-  format="%-11s %9s %12s %6s %9s %12s %6s | %21s %21s %9s\n"
-  printf "$format" "" "setup" "setup" "setup" "hold" "hold" "hold" "tile setup ps" "tile hold ps" "tile hold"
-  printf "$format" "" "WNS ps" "TNS ps" "ends" "WNS ps" "THS ps" "ends" "flat / alone" "flat / alone" "diff ps"
+  format="%-11s %9s %12s %6s %9s %12s %6s | %21s %21s %9s | %9s %9s\n"
+  printf "$format" "" "setup" "setup" "setup" "hold" "hold" "hold" "tile setup ps" "tile hold ps" "tile hold" \
+    "crossing" "crossing"
+  printf "$format" "" "WNS ps" "TNS ps" "ends" "WNS ps" "THS ps" "ends" "flat / alone" "flat / alone" "diff ps" \
+    "setup ps" "hold ps"
   for mode in func shift; do
     for corner in slow fast; do
       flat=flat_${mode}_$corner
@@ -162,7 +167,7 @@ done
         "$(value $flat setup_wns)" "$(value $flat setup_tns)" "$(value $flat setup_violations)" \
         "$(value $flat hold_wns)" "$(value $flat hold_tns)" "$(value $flat hold_violations)" \
         "$(value $flat tile_setup) / $(value $tile tile_setup)" "$(value $flat tile_hold) / $(value $tile tile_hold)" \
-        "$difference"
+        "$difference" "$(value $flat edge_setup)" "$(value $flat edge_hold)"
     done
   done
 } | tee "$out/flat_timing.txt" | sed "s/^/flat_timing: /"

@@ -176,8 +176,10 @@ proc worst {paths} {
     return $found
 }
 
-# Report the paths that start or end inside a tile
-# Alone, that is every path of the tile.
+# Report the paths inside the tiles, and those that cross a tile's edge
+# Inside means from a tile's register to an endpoint in a tile: alone, that is every path of the
+# tile, so the two compare. A crossing path starts or ends in a tile and has its other end in the
+# engine; the engine's own sign-off times those through the tile's views.
 if {$::env(TIMING_VIEW) eq "flat"} {
     set ends {}
     foreach pin [sta::endpoints] {
@@ -193,16 +195,28 @@ if {$::env(TIMING_VIEW) eq "flat"} {
     }
     say "[llength $starts] startpoints and [llength $ends] endpoints inside the tiles"
     foreach {check side} {setup max hold min} {
+        say "worst $check path inside the tiles"
+        set slack [worst [find_timing_paths -from $starts -to $ends -path_delay $side -group_path_count 1]]
+        if {$slack ne ""} {
+            record tile_${check} [ps $slack]
+        }
         set slacks {}
         foreach {option pins} [list -to $ends -from $starts] {
             say "worst $check path $option the tiles"
-            set slack [worst [find_timing_paths $option $pins -path_delay $side -group_path_count 1]]
-            if {$slack ne ""} {
-                lappend slacks $slack
+            set path_ends [find_timing_paths $option $pins -path_delay $side -group_path_count 100000 \
+                               -endpoint_path_count 1]
+            foreach path_end $path_ends {
+                set start [get_full_name [get_property $path_end startpoint]]
+                set end [get_full_name [get_property $path_end endpoint]]
+                set start_in [expr {[regexp {^([^/]+)/} $start -> owner] && $owner in $tiles}]
+                set end_in [expr {[regexp {^([^/]+)/} $end -> owner] && $owner in $tiles}]
+                if {$start_in != $end_in} {
+                    lappend slacks [$path_end slack]
+                }
             }
         }
         if {[llength $slacks]} {
-            record tile_${check} [ps [tcl::mathfunc::min {*}$slacks]]
+            record edge_${check} [ps [tcl::mathfunc::min {*}$slacks]]
         }
     }
 } else {

@@ -42,7 +42,9 @@ step engine_flow make route-engine NUM_CORES="$threads"
 wait "$side"
 
 # Sign off the engine
-step signoff_engine signoff run signoff/slic_engine.toml -j "$threads"
+# Nothing else runs by then, so the sign-off takes all but one of the machine's cores. Its drc runs
+# the deck on 292 windows of the die, about a minute each, one window a thread.
+step signoff_engine signoff run signoff/slic_engine.toml -j "${SIGNOFF_CORES:-14}"
 
 # Run the script checks that read both levels
 step reset_xcheck scripts/reset_xcheck.sh 8

@@ -3,7 +3,9 @@ design = "designs/slic_engine.json"
 patience = 4
 
 # The tile's views come from its routed database, and CI's early run takes the placed ones. The
-# engine is signed off from its ECO run (engine_run = base reads the routed database ahead of the ECO).
+# engine is signed off from its ECO run. engine_run = base reads the routed database ahead of the
+# ECO, once its final report and GDS are made (the flow's steps 6_report and 6_gds of the base
+# variant, which the ECO itself does not need).
 [vars]
 tile_views = "eco/views_6_final"
 engine_run = "eco"

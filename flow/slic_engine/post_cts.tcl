@@ -562,6 +562,7 @@ proc clock_reach {limit_um} {
     }
     utl::info FLW 68 "Clock reach: $lines groups fed through $buffers buffers at most $limit_um um apart."
 }
+remove_dummy_loads
 clock_reach 70
 
 # Cut the clock nets that span too far

@@ -50,11 +50,15 @@ proc ::repair_timing_helper { args } {
   # without the 50 minutes of routing and repair ahead of them
   orfs_write_db $::env(RESULTS_DIR)/5_1_grt_design.odb
 
-  # Split the clock nets that end too wide
-  # The split is made at 55 ps of slew at the slow corner on the global routes, which leaves room
-  # for the 60 ps limit at the typical corner after routing.
+  # Take the tree builder's dummy loads off, center the split buffers on their sinks again, and
+  # split the clock nets that end too wide
+  # The split is made at 50 ps of slew at the slow corner on the global routes. At 55 ps, two
+  # registers of the reader's run-gated branch came to 61.5 ps at the typical corner after routing
+  # (limit 60 ps), on a BUFx24 net of 8 registers within 53 um (second release run).
   global_route -start_incremental
-  split_clock_nets 55 8 BUFx12f_ASAP7_75t_L
+  remove_dummy_loads
+  recenter_clock_groups 10
+  split_clock_nets 50 8 BUFx12f_ASAP7_75t_L
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
@@ -100,30 +104,57 @@ proc ::repair_timing_helper { args } {
   append_env_var setup_args SKIP_VT_SWAP -skip_vt_swap 0
   append_env_var setup_args SKIP_CRIT_VT_SWAP -skip_crit_vt_swap 0
   append_env_var setup_args MATCH_CELL_FOOTPRINT -match_cell_footprint 0
-  append_env_var setup_args SETUP_SLACK_MARGIN -setup_margin 1
   append_env_var setup_args SETUP_MOVE_SEQUENCE -sequence 1
 
-  # Bound the setup repair to the worst 10% of endpoints with 30 passes each
-  # The setup repair of run 6 printed nothing for over an hour at global route and was stopped.
-  # The cap of 1,500 iterations did not end run 8's repair, which passed 2,586 moves in about 30
-  # minutes and was stopped by hand. In this OpenROAD the repair takes the violating endpoints
-  # worst first, up to -repair_tns percent of them, and gives each at most -max_passes passes, so
-  # those two bound it. What is left goes to the routed database's ECO stage, which times the
-  # extracted parasitics.
-  log_cmd repair_timing -setup {*}$setup_args {*}$args -repair_tns 10 -max_passes 30 -verbose
+  # Swap the failing setup paths to SLVT first
+  # A threshold twin keeps its cell's outline and pins, so nothing moves. On the second release
+  # run's routed database the swap took setup from -68.2 to -61.9 ps before the ECO's repair (run
+  # record "Second release run").
+  source $::env(FLOW_SCRIPTS)/slvt_swap.tcl
+  slvt_swap 5.0 3000 2
+  # The swaps leave the parasitics state inconsistent for the repair (EST-0104) until the nets are
+  # estimated again.
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  utl::info FLW 128 [format "After the SLVT swap: setup %.1f ps, hold %.1f ps." \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-  # Chain hold again on the repaired paths
+  # Repair setup with margin, bounded to the worst half of the endpoints with 30 passes each
+  # All buffering and sizing happens here, ahead of detailed routing, because the router does not
+  # take up the routed engine again in another session (DRT-1231 on the unchanged database, and no
+  # convergence from an ECO's 7,742 changed nets; run record "Engine run from the closed tile
+  # rows"). The routed engine came out 21 ps under the global-route estimate on the second release
+  # run (-47.1 against -68.2 ps), so the repair aims 25 ps over zero. In this OpenROAD the repair
+  # takes the violating endpoints worst first, up to -repair_tns percent of them, and gives each at
+  # most -max_passes passes; unbounded, the repair of run 6 printed nothing for over an hour. At 10%
+  # the second release run's repair took 197 s for 55 endpoints.
+  log_cmd repair_timing -setup {*}$setup_args {*}$args -setup_margin 25 -repair_tns 50 -max_passes 30 -verbose
+
+  # Chain hold again on the repaired paths, with margin
+  # After routing, 461 endpoints of the second release run missed hold at the fast corner by up to
+  # 17.2 ps, against chains made at a margin of 10 ps on the global routes; the margin is now 15 ps.
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
   global_route -start_incremental
-  hold_chains 10 10 18 BUFx2_ASAP7_75t_L
-  hold_branches 10 10 18 BUFx2_ASAP7_75t_L
+  hold_chains 15 10 18 BUFx2_ASAP7_75t_L
+  hold_branches 15 10 18 BUFx2_ASAP7_75t_L
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -placement
   estimate_parasitics -global_routing
-  utl::info FLW 99 [format "After setup repair and hold chains: setup %.1f ps, hold %.1f ps." \
+
+  # Repair slew and capacitance on the chains' nets
+  # The chains' buffers are legalized where the spine has room, and on the second release run the
+  # worst of 152 pins over the slew limit after routing was a chain's input (575.5 ps at
+  # hold_chain_269_0/A at the slow corner).
+  global_route -start_incremental
+  log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
+  utl::info FLW 99 [format "After setup repair, hold chains and design repair: setup %.1f ps, hold %.1f ps." \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }

@@ -632,3 +632,92 @@ proc early_clock {root target lead window} {
     }
     return $moved
 }
+
+# Remove the tree builder's dummy loads
+# The builder hangs inverters with no load (clkload*) on its nets to even out their delays. On the
+# second release run's routed engine 917 of them stood on the clock, and the span and reach splits
+# below counted them as sinks: a group of the run-gated reader branch held one at x 161 um and the
+# inlet's port register at x 71 um, so its buffer stood at x 126 um, and the register's clock ran
+# from x 71 to 126 and back, 123.5 ps after the mean of the port registers at the slow corner. The
+# balance below evens the branches out with delay buffers of its own, and the loads only cost
+# clock power. The proc returns the number of cells removed.
+proc remove_dummy_loads {} {
+    set block [ord::get_db_block]
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {![string match clkload* [$inst getName]]} {
+            continue
+        }
+        set loaded 0
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                foreach other [[$term getNet] getITerms] {
+                    if {[$other isInputSignal]} {
+                        set loaded 1
+                    }
+                }
+            }
+        }
+        if {$loaded} {
+            continue
+        }
+        set outputs {}
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                lappend outputs [$term getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+            if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+                odb::dbNet_destroy $net
+            }
+        }
+        incr removed
+    }
+    utl::info FLW 129 "Removed $removed dummy loads of the clock tree."
+    return $removed
+}
+
+# Put each group buffer of the span and slew splits at the center of its sinks again
+# A split buffer stands at the center of the sinks that it was given. Once the dummy loads are gone,
+# or detailed placement has moved it, it can stand far from them. The proc returns the number of
+# buffers moved.
+proc recenter_clock_groups {tolerance_um} {
+    set block [ord::get_db_block]
+    set tolerance [ord::microns_to_dbu $tolerance_um]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^clk_(span|split)_[0-9]+_buf$} [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set x 0
+        set y 0
+        set count 0
+        foreach term [$output getITerms] {
+            if {[$term isInputSignal]} {
+                set box [$term getBBox]
+                incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+                incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+                incr count
+            }
+        }
+        if {!$count} {
+            continue
+        }
+        set x [expr {$x / $count}]
+        set y [expr {$y / $count}]
+        lassign [$inst getLocation] at_x at_y
+        if {abs($at_x - $x) + abs($at_y - $y) > $tolerance} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        }
+    }
+    utl::info FLW 130 "Moved $moved split buffers to the center of their sinks."
+    return $moved
+}
