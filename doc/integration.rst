@@ -223,7 +223,8 @@ data input, and every input of each view carries a ``max_transition`` of
 120 ps, which the engine's repair and its sign-off hold. The fast view keeps
 ideal edges, the early case for hold. Run 9's flat timing had found a 700 ps
 edge at tile 7's input that the view timed at least 232 ps better. The
-engine's ECO upsizes the drivers of tile inputs whose slew exceeds 108 ps.
+engine's design repair at global route holds that limit with its 25% slew
+margin.
 
 The power report is ``report_power`` at typical with the ``func`` constraints
 and OpenSTA's default activities. It is not the power of a workload, which

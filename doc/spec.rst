@@ -603,8 +603,9 @@ written with a 120 ps transition at every data input, and every input of each
 view carries a ``max_transition`` of 120 ps, which the engine's repair and
 its sign-off hold. The fast view keeps ideal edges, the early case for hold.
 Run 9's flat timing had found a 700 ps edge at tile 7's input that the view
-timed at least 232 ps better. The engine's ECO upsizes the drivers of tile
-inputs whose slew exceeds 108 ps.
+timed at least 232 ps better. The
+engine's design repair at global route holds that limit with its 25% slew
+margin.
 
 Engine tree
 ~~~~~~~~~~~
@@ -630,7 +631,11 @@ each other. On run 6's tree the gates' register groups had means from 620 to
 811 ps on placement estimates, each group within about 10 ps, and the
 global-route spread and the hold repair followed from that. The tree step
 therefore finishes the tree itself, on placement estimates at the slow
-corner, in four steps:
+corner, in four steps, after it has taken off the builder's dummy loads
+(inverters with no load that even out its nets). The steps below would
+count those as sinks: on the second release run one of them stood 90 um
+from a port register in the same group, and the group's buffer half-way
+between them left the register 123.5 ps late.
 
 1. Far sinks. Every clock net whose sinks lie more than 70 um from the
    driver is fed through lines of buffers at most 70 um apart
@@ -654,12 +659,20 @@ corner, in four steps:
    target and the SRAMs at 75 ps before it. Registers that share a leaf net
    with later ones get a chain in front of their own clock pin.
 
-The global-route step splits every clock net whose registers see more than
-55 ps of slew into groups of about eight, each behind a buffer of its own. It
-then balances the tree again on the global routes and adds hold chains at the
-endpoints that still miss hold. Hold is fixed at its cause, the skew. The
-flow reports the hold buffers of every stage. If a repair has not converged
-within about half an hour, stop it and find its cause.
+The global-route step puts each split buffer at the centre of its sinks
+again, splits every clock net whose registers see more than 50 ps of slew
+into groups of about eight, each behind a buffer of its own, balances the
+tree again on the global routes and adds hold chains at the endpoints that
+still miss hold. Hold is fixed at its cause, the skew. The same step then
+closes timing ahead of detailed routing: the cells of paths under 5 ps of
+setup slack go to SLVT, setup is repaired to 25 ps over zero, hold chains are
+added again at a margin of 15 ps, and the design is repaired for slew and
+capacitance. After detailed routing the ECO stage only swaps threshold
+twins, which keep every outline and pin, so nothing is routed again:
+OpenROAD's detailed router does not take up the routed engine in a new
+session (runs/engine_route_4.rst). The flow reports the hold buffers of every
+stage. If a repair has not converged within about half an hour, stop it and
+find its cause.
 
 Reset register
 ~~~~~~~~~~~~~~

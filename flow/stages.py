@@ -69,6 +69,13 @@ STEP_HOOKS = {
     "PRE_FINAL_REPORT_TCL": "6_report", "POST_FINAL_REPORT_TCL": "6_report",
 }
 
+# Project scripts that a step's own scripts source, by design and step
+SOURCED = {
+    ("slic_engine", "5_1_grt"): ["flow/scripts/slvt_swap.tcl"],
+    ("slic_engine", "5_2_route"): ["flow/scripts/slvt_swap.tcl", "flow/scripts/extract_spef.tcl",
+                                   "flow/slic_engine/rebalance.tcl"],
+}
+
 # Settings that ORFS assigns to no stage and that only placed views need. The netlist does not
 # depend on them.
 LAYOUT_ONLY = {"ADDITIONAL_LEFS", "SLOW_LIB_FILES", "FAST_LIB_FILES", "TILE_VIEWS", "TILE_VIEW_SOURCE",
@@ -201,7 +208,8 @@ class Run:
             raise SystemExit(f"unknown step {last}; steps: {' '.join(names)}")
         key = ""
         for name, stage, targets, result in STEPS[: names.index(last) + 1]:
-            key = self.step(key, name, stage, self.make_args() + targets, result)
+            sourced = [PROJECT / path for path in SOURCED.get((self.design, name), [])]
+            key = self.step(key, name, stage, self.make_args() + targets, result, sourced)
         return key
 
     def script(self, previous, name, stage, script, result, extra=(), files=()):
@@ -247,7 +255,8 @@ def main():
         eco = Run(options.design, "eco", options.threads, settings)
         source = BUILD / "results" / PLATFORM / options.design / "base"
         # The engine's ECO sources the shared threshold swap
-        sourced = [PROJECT / "flow/scripts/slvt_swap.tcl"] if options.design == "slic_engine" else []
+        sourced = ([PROJECT / "flow/scripts/slvt_swap.tcl", PROJECT / "flow/scripts/extract_spef.tcl"]
+                   if options.design == "slic_engine" else [])
         key = eco.script(key, "eco", "final", f"flow/{options.design}/eco.tcl", "6_1_fill.odb",
                          [f"ECO_SOURCE={source}"], sourced)
         key = eco.step(key, "6_report", "final", eco.make_args() + ["do-6_report"], "6_final.odb")

@@ -41,17 +41,19 @@ side=$!
 step engine_flow make route-engine NUM_CORES="$threads"
 wait "$side"
 
-# Sign off the engine
-# Nothing else runs by then, so the sign-off takes all but one of the machine's cores. Its drc runs
-# the deck on 292 windows of the die, about a minute each, one window a thread.
-step signoff_engine signoff run signoff/slic_engine.toml -j "${SIGNOFF_CORES:-14}"
-
-# Run the script checks that read both levels
-step reset_xcheck scripts/reset_xcheck.sh 8
-step scan_shift scripts/scan_shift.sh
-step block_metrics_engine scripts/block_metrics.sh engine
-step flat_timing scripts/flat_timing.sh
-step power_ratios scripts/power_ratios.sh
+# Sign off the engine, and run the script checks that read both levels beside it
+# The sign-off takes 11 of the machine's 15 cores: its drc runs the deck on 292 windows of the die,
+# about a minute each, one window a thread. The scripts run one after another on the rest.
+(
+  step reset_xcheck scripts/reset_xcheck.sh 8
+  step scan_shift scripts/scan_shift.sh
+  step block_metrics_engine scripts/block_metrics.sh engine
+  step flat_timing scripts/flat_timing.sh
+  step power_ratios scripts/power_ratios.sh
+) &
+scripts=$!
+step signoff_engine signoff run signoff/slic_engine.toml -j "${SIGNOFF_CORES:-11}"
+wait "$scripts"
 
 # Write the hand-off views
 step views make views NUM_CORES="$threads"

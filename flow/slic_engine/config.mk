@@ -70,6 +70,8 @@ export REBALANCE_TCL = $(PROJECT_DIR)/flow/slic_engine/rebalance.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/slic_engine/post_cts.tcl
 
 # Detailed routing
+# The repair after routing runs in the detailed route's own session (post_drt.tcl).
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/slic_engine/post_drt.tcl
 # Stop after 25 rounds
 # The stock 64 rounds can take hours at the engine's size when a few violations stay. Whatever is
 # left shows in the sign-off's DRC count.

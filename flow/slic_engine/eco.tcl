@@ -1,18 +1,19 @@
 # Engine timing ECO by threshold swaps
 
 # Start from the routed and filled engine, and extract its parasitics
-# The routed base run's own final report and GDS are not needed, and the ECO extracts as that
-# report does. The parasitics are read for each corner: read once, as the stock final report does,
-# the fast corner's hold came out 6 ps off sign-off's.
+# The routed base run's own final report and GDS are not needed: the ECO extracts as that report
+# does, in a session of its own (extract_spef.tcl), because extraction drops the router's patch
+# wires from the database in memory. The parasitics are read for each corner: read once, as the
+# stock final report does, the fast corner's hold came out 6 ps off sign-off's.
 source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(ECO_SOURCE)/6_1_fill.odb $::env(RESULTS_DIR)/6_eco_start.odb
 file copy -force $::env(ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_eco_start.sdc
+exec env EXTRACT_ODB=$::env(RESULTS_DIR)/6_eco_start.odb EXTRACT_SPEF=$::env(RESULTS_DIR)/6_eco_start.spef \
+    $::env(OPENROAD_EXE) -exit -no_init -threads $::env(NUM_CORES) $::env(FLOW_SCRIPTS)/extract_spef.tcl \
+    >@ stdout 2>@ stderr
 load_design 6_eco_start.odb 6_eco_start.sdc
 source $::env(REBALANCE_TCL)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_eco_start.spef
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_eco_start.spef
 }

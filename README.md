@@ -7,7 +7,7 @@ of a 16-pixel grid and moves each center to the mean of its pixels, for up to
 OpenROAD-flow-scripts as eight copies of one tile (`slic_tile`) around a
 spine (`slic_engine`) that holds the top logic and 14 SRAMs.
 
-![The routed engine of the second release run, before its ECO (runs/release_run_2.rst)](runs/release_2_engine_route.png)
+![The routed engine of the probe of 20bc73c, after its ECO (runs/engine_route_5.rst)](runs/engine_route_5.png)
 
 The specification is doc/spec.rst, the ports, packets and DRAM formats are in
 doc/interface.rst, and the review findings with their tests are in
@@ -16,42 +16,39 @@ doc/integration.rst. Run records are in runs/.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made.
+The design is not signed off, and release 1.0 has not been made. No release
+run was started in the session of 2026-12-24 evening: the flow as it stood
+could not take the engine from synthesis through sign-off inside a session
+(about 7 hours, most of it in two detailed routes), so the session changed
+the engine's closure and tried it on the second release run's tree instead.
 
-A second release run, `make signoff` from a clean clone of 21377c3 with an
-empty build folder, was started at 14:38 on 2026-12-24 (runs/release_run_2.rst).
-Its clone was brought to 3a0bf85 at 16:34, while the engine was in global
-routing, because the ECO stage of 21377c3 could not route; so the run is not
-one `make signoff` of one commit. When this landed, it had rebuilt the tile
-and signed it off (SIGNOFF PASS, 28 checks with the lock check; setup
-+9.6 ps, hold +6.4 ps), routed the engine to GDS in 195 minutes from synthesis (one violation
-by the router's count, two by the sign-off's), and was in the detailed route of the
-engine's ECO. The engine's own sign-off in that run, the scripts after it
-and the views had not run. The figures below marked "second release run"
-come from the sign-off command run on that run's routed engine ahead of its
-ECO, with the checks it names (`--only`, `-D engine_run=base`).
+The engine now closes timing at global route and makes no second detailed
+route (20bc73c and after, doc/spec.rst, Clock trees):
 
-On that database the engine misses setup by 68.2 ps (268 endpoints) and
-hold by 17.2 ps at FF (461 endpoints), 152 pins exceed the slew limit at SS,
-one port register is clocked 123.5 ps from the port registers' mean, and
-two routing violations are left (one a short, which LVS finds too);
-equivalence, structure, grid, placement, macros, constraints, crossings,
-corners, parasitics, power and IR drop (1.886%) pass. Against the release run of
-9afb7aa, setup improved from -781.9 ps: the engine's global route now closes
-the tile rows on M2 to M6 but for 5 um at their spine edge, so that the
-spine's nets into the tiles no longer detour along the tiles' edges
-(runs/engine_grt_probes.rst), and the gap of 0.54 um between the SRAMs of
-each stack took away the three M4 spacing violations at their
-`read_data[0]` pins.
+* global route takes off the tree builder's 917 dummy loads, balances the
+  tree, swaps the cells of failing setup paths to SLVT, repairs setup with a
+  25 ps margin, adds hold chains at 15 ps and repairs slew;
+* a repair in the detailed route's own session (flow/slic_engine/post_drt.tcl)
+  extracts the routes, mends what they moved with cells, and routes again,
+  keeping the first route if that fails or leaves more violations. OpenROAD's
+  detailed router stops with DRT-1231 when it takes up the routed engine in a
+  new session (runs/engine_route_4.rst), which is why the repair runs there;
+* the ECO stage after routing only swaps threshold twins, so nothing is
+  routed again; it and the repair extract in a session of their own, because
+  extraction drops the router's patch wires from the database in memory.
 
-The engine's ECO now routes the whole design again after its edits. On the
-routed database OpenROAD's detailed router stops with DRT-1231 (a pin
-without an access point) 40% into its first iteration even with no edit at
-all, and the incremental route of the changed nets did not converge
-(runs/engine_route_4.rst). A whole route costs about as long as the flow's
-own detailed route (72 to 114 minutes at 12 threads), so an engine run from
-synthesis through its ECO and sign-off does not yet fit well inside a
-session; see Open items.
+A probe of the first and third parts (without the in-session repair), from
+the second release run's tree at 12 threads, took 32 minutes of global route
+and 107 of detailed route (runs/engine_route_5.rst). After its ECO the
+engine's sign-off gives setup -20.6 ps at SS on 10 endpoints (was -68.2 ps
+on 268 on the second release run's routed database), hold -17.6 ps at FF on
+175 endpoints (was -17.2 on 461), 59 slew pins at SS (was 152), one port
+register 97.2 ps from the port mean (was 123.5) and clock slew over the limit
+on 76 pins at TT (was 2); power, IR drop, equivalence, structure, crossings,
+grid, placement, macros and the constraint checks pass. The in-session repair
+has been run only on the tile, where it routed its two changed nets again
+without DRT-1231. The engine's DRC on the second release run's routed
+database fails only on the router's one M4 end-of-line violation.
 
 Since the one-level gating (60cbee2) the engine's tree step finishes the
 tree itself: wide clock nets get larger drivers or are split, each tile pin
@@ -84,11 +81,11 @@ Figures name the run that made them. "Open" means not measured yet.
 | Tile insertion, clock pin to registers | at most 260 ps (plan) | 281.2 / 298.3 / 320.6 ps min / mean / max, skew 39.4 ps (miss of the plan's target) | `make block-metrics-tile`, runs/tile_route_3.rst |
 | Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
 | Engine tree step | hold fixed at the skew | second release run: 311 hold buffers and 448 delay buffers, 10 min 3 s (runs/release_run_2.rst). run 9: 1,431 hold buffers, 411 s, setup -23.0 ps, registers 709 to 850 ps (5% to 95% within 712 to 743 ps) on placement estimates. Run 10 (span rule): 172 hold buffers, setup -28.7 ps, registers 783 to 876 ps | runs/engine_grt_9.rst, 281765c and f06aad3 |
-| Engine global route | no overflow, timing nearly met | second release run: 0 overflows, 37 min 54 s, 1,601,144 um; setup -47.1 ps, hold -28.5 ps after the balance, chains and the bounded setup repair (release run of 9afb7aa: 84 min, setup -719.1 ps) | runs/release_run_2.rst, 21377c3 |
-| Engine detailed routing and GDS | routed | second release run: 114 min at 12 threads, 1 violation by the router, 2 by the sign-off (M2 short at 313.46, 184.83 um; M4 end-of-line at 286.74, 73.19 um); setup -68.2 ps, hold -17.2 ps before the ECO. Its ECO reached -2.9 ps of setup on estimates before routing the design again, which had not ended at landing | runs/release_run_2.rst, 21377c3 and 3a0bf85 |
-| Engine sign-off | SIGNOFF PASS | not run on an ECO database. On the second release run's routed database before its ECO, with 15 checks: slack (setup -68.2 ps at SS on 268 endpoints, hold -17.2 ps at FF on 461), electrical (152 slew pins at SS), routing (2 violations) and clocks (port-register skew 123.5 ps at one register, clock slew 61.5 ps at TT on 2 pins) fail; lvs fails on the same short; equiv, structure, grid, placement, macros, corners, parasitics, sdc, constrained, exceptions, crossings, power and ir pass; drc had not finished at landing (130 of 292 windows); gatesim, rtl and the function checks were not run on it | runs/release_run_2.rst |
+| Engine global route | no overflow, timing nearly met | probe of 20bc73c on the second release run's tree: 0 overflows, 32 min, 1,601,144 um; setup -43.6 ps, hold -27.8 ps after the balance, SLVT swap, setup repair with margin, hold chains and design repair (second release run: 37 min 54 s, setup -47.1 ps, hold -28.5 ps) | runs/engine_route_5.rst; runs/release_run_2.rst |
+| Engine detailed routing and GDS | routed | probe of 20bc73c: 107 min at 12 threads, 15 violations by the router; setup -56.8 ps, hold -17.6 ps by OpenROAD before its ECO. Second release run: 114 min, 1 violation by the router, 2 by the sign-off | runs/engine_route_5.rst; runs/release_run_2.rst |
+| Engine sign-off | SIGNOFF PASS | not signed off. Probe of 20bc73c after its swap-only ECO, 18 checks: slack (setup -20.6 ps at SS on 10 endpoints, hold -17.6 ps at FF on 175), electrical (59 slew pins at SS), clocks (port-register skew 97.2 ps, clock slew 149.5 ps at TT on 76 pins), routing and lvs (shorts in the channel of the lane-0 SRAM pair; its database had lost the router's patch wires) fail; equiv, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained and exceptions pass. drc on the second release run's routed database: only the router's M4 end-of-line violation. gatesim, rtl and the function checks were not run on either | runs/engine_route_5.rst |
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
-| SLVT share | at most 28% of cells | 8.4% tile; engine 4.9% (release run, routed, before its ECO; run 9 after its ECO 5.4%) | `make block-metrics-tile`, runs/tile_route_3.rst; `scripts/block_metrics.sh engine` on the release run's routed database, runs/release_1_0.rst |
+| SLVT share | at most 28% of cells | 8.4% tile; engine 7.42% (5,112 of 68,868 cells, probe of 20bc73c after its ECO; release run before its ECO 4.9%) | `make block-metrics-tile`, runs/tile_route_3.rst; runs/engine_route_5.rst (count of the final netlist) |
 | Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, release run before its ECO, as on run 9 after its ECO) | as above |
 | Idle power | at most 15% of full load | 16.48% on the release run's routed engine (before its ECO) and tile with their SPEF, TT (miss: the spine's ungated upper clock tree takes 7.32 of its 8.79 mW while idle); 12.72% within a tile; run 9's ECO 16.73% | `scripts/power_ratios.sh` on the release run's databases, runs/release_1_0.rst |
 | Half-load power | at most 60% of full load | 60.64% (miss; full load 144.6 mW of standard cells, SRAMs 44.2 mW by the fakeram model, an estimate); run 9's ECO 60.84% | as above |
@@ -98,37 +95,46 @@ Figures name the run that made them. "Open" means not measured yet.
 
 ## Open items
 
-- The second release run (runs/release_run_2.rst) had not finished when this
-  landed: the engine's ECO was routing the whole design again, and the
-  engine's sign-off within `make signoff`, the own scripts and the views had
-  not run. Release 1.0 is not made. The next release run must start at the
-  beginning of a session from one commit.
-- Run time. The engine's detailed route took 114 minutes at 12 threads, and
-  its late iterations kept about half of the threads busy; the ECO's whole
-  route costs about as much again, so synthesis to a signed-off engine takes
-  about 7 hours, which does not fit well inside a session as planned. The
-  ways open are to make the ECO's hold and setup edits at global route, so
-  that the routed database needs only threshold swaps (no route), or to get
-  OpenROAD's incremental detailed route past DRT-1231 on a loaded database
-  (`signoff help closing` reports an ECO on another block that routed clean
-  once the named nets' wires were destroyed too and the route run again).
-- The ECO's last step, threshold swaps after the whole route
-  (`hold_vt_swap`), has run only on the routed database of the run of
-  1420bc5 (353 cells, 92 of 383 endpoints under 5 ps mended); the whole
-  route after the edits has not yet finished on any database.
-- The port register u_io.u_reader.u_inlet.port_ready is clocked 123.5 ps
-  from the port registers' mean on the second release run (the first had
-  passed the clocks check): it is a far sink of the reader's run-gated
-  branch, behind two reach buffers and two span-split buffers after the
-  gate (994.2 ps at its clock pin at SS). The balance did not pull it back.
-- Two routing violations remain after detailed routing (an M2 short just
-  above the center store's SRAM at x 313 um, where the run of 1420bc5 left 8,
-  and an M4 end-of-line violation against VDD); not traced.
+- Release 1.0 is not made, and no release run has passed. The next release
+  run must start at the beginning of a session from one commit. By the
+  stage times measured so far (tile 36 minutes, engine synthesis to GDS about
+  3 h 40 min with one detailed route, engine sign-off now at 14 threads) it
+  should end in about 5 1/2 hours, plus whatever the in-session repair after
+  routing takes on the engine, which has not been measured.
+- The in-session repair after routing (flow/slic_engine/post_drt.tcl) has
+  not run on the engine. On the tile its second route took up the two nets
+  that design repair had changed, without DRT-1231; whether it converges on
+  the engine's hold chains in the crowded spine is open, and if it fails or
+  leaves more violations than the first route, the first route is kept.
+- Setup on the engine's routed database misses where the global-route
+  estimate promised slack: -20.6 ps at SS after threshold swaps on the probe
+  of 20bc73c (tile 3's and tile 7's pixel data inputs, the AXI writer's skid
+  gate enables). The skid gates are clocked about 270 ps ahead of their
+  registers, and their enables come from input ports through three gates.
+- Hold after routing: -17.6 ps at FF on 175 endpoints on the same probe,
+  against chains made at 15 ps on the global routes; threshold swaps moved
+  none of them.
+- The port register u_io.u_reader.u_inlet.port_ready is clocked 97.2 ps from
+  the port registers' mean after routing (the probe) and 123.5 ps on the
+  second release run: its branch of four buffers after the reader's run gate
+  keeps its global-route delay after routing, while the rest of the tree
+  comes out about 95 ps earlier. The dummy-load removal took the zig-zag out
+  of its path but did not cure it.
+- Clock slew: 76 pins over 60 ps at TT on the probe (2 on the second release
+  run), worst 149.5 ps on a net whose BUFx24 stands west of an accumulator
+  SRAM and drives ten registers east of it; the change has not been traced.
+- Routing: the probe's route left 15 violations, with shorts on hold chain
+  nets in the channel between the lane-0 accumulator SRAMs (x 304 to 307 um);
+  the second release run left an M2 short above the lane-0 bank-1 SRAM at
+  x 313 um (where the run of 1420bc5 left 8) and an M4 end-of-line violation
+  against VDD, which is also the engine's one DRC failure. Not traced.
 - Flat timing fails on the second release run's routed engine (before its
   ECO) and tile: func setup -68.2 ps at SS (as the engine's sign-off), hold
   -24.2 ps at FF (7.0 ps worse than the tile views give), shift hold
-  -12.1 ps at FF; inside the tiles, flat setup is -48.8 ps and hold 28 to
-  31 ps worse than the tile alone (runs/release_run_2.rst).
+  -12.1 ps at FF (runs/release_run_2.rst). Its worst tile paths were
+  crossings from tile outputs into the flush queues, which the script then
+  counted as inside the tiles; it now reports the two apart and has not been
+  run since.
 - Idle (16.48%) and half-load (60.64%) power miss their limits on the
   release run's routed netlists, because the spine's ungated upper clock tree, with the
   balance's delay chains and large drivers, runs on every cycle.
@@ -138,9 +144,9 @@ Figures name the run that made them. "Open" means not measured yet.
   tile views carry the input slew limit, and the engine built on them is
   the release run's.
 - signoff/pending lists each engine check that the engine's sign-off did
-  not pass, with its figure and cause, from the second release run's routed
-  database ahead of its ECO where that was measured, and from the first
-  release run's otherwise.
+  not pass, with its figure and cause, from the probe of 20bc73c where that
+  was measured (runs/engine_route_5.rst), and from the release runs
+  otherwise.
 - The tile's insertion misses the plan's 260 ps by about 39 ps.
 - Mutant survivors engine 16 and 20 and tile 21 and 103 change no port
   value in the bench's simulator, and engine 16 would show only in a
