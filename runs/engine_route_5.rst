@@ -194,3 +194,38 @@ in the release clone of 3a0bf85), it took 4,951 s::
 The two markers are the router's M4 end-of-line violation against VDD that
 the routing check reports at the same place; nothing else in the sampled
 windows breaks a judged rule.
+
+ECO again with extraction in its own session
+--------------------------------------------
+
+The ECO stage was run again on the same routed database with
+flow/scripts/extract_spef.tcl extracting in a session of its own (variant
+``e2eco2``; same swaps, same slack). The sign-off's routing check then reports
+only what the router left: 15 markers, all within x 304 to 310 um and y 92
+to 95 um, at the lower corner of the lane-0 bank-1 accumulator SRAM and in
+the channel west of it, among hold chain nets (shorts on M2, M3 and M4, a
+V2 cut short, M4 end-of-line and spacing violations against the SRAM). The
+Min_Area and corner-spacing markers of the first ECO database are gone. Its
+lvs finds every database wire in the GDS (``gds/wires`` passes), and the 4
+shorts remain::
+
+    OPEN  lvs          6 of 7 items passed, 493 s
+            fail shorts: 4 shorts: hold_chain_528_0_net to u_core.u_accum.g_lane[0].u_lane.flush_sums[19], _05097_ to hold_chain_290_1_net to net36733, hold_chain_167_2_net to hold_chain_784_0_net, _32762_ to u_core.stream_data[116]
+
+Flat timing of that database with the routed tile (``scripts/flat_timing.sh``
+with the files named, the script of f63ef96, which reports paths inside the
+tiles apart from crossing paths)::
+
+                    setup        setup  setup      hold         hold   hold |         tile setup ps          tile hold ps tile hold |  crossing  crossing
+                   WNS ps       TNS ps   ends    WNS ps       THS ps   ends |          flat / alone          flat / alone   diff ps |  setup ps   hold ps
+    func slow        -7.7        -22.5      8     -18.0       -589.7    125 |             9.7 / 9.6           30.9 / 24.5      +6.4 |      -7.7     -18.0
+    func fast       185.9          0.0      0     -17.6      -1098.8    349 |         376.2 / 340.8             6.5 / 6.4      +0.1 |     281.4     -17.3
+    shift slow     6479.2          0.0      0      15.1          0.0      0 |       9131.1 / 6749.8           34.3 / 34.3      +0.0 |    9179.6     114.2
+    shift fast     6651.0          0.0      0      -0.4         -0.8      2 |       9488.9 / 6858.7            10.8 / 9.0      +1.8 |    9558.5      31.1
+    FAIL (4 failures)
+
+Inside the tiles, flat timing equals the tile alone within 0.1 ps of hold at
+the fast corner; the worst paths are crossings. Flat setup (-7.7 ps) is
+better than the view-based sign-off (-20.6 ps), whose slow tile view takes a
+120 ps edge at every input; flat hold at the slow corner (-18.0 ps) is worse
+than the sign-off's (-4.9 ps).

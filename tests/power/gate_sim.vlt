@@ -1,5 +1,5 @@
 `verilator_config
-// Verilator settings for the gate-level bench
+// Settings of the gate-level bench
 
 // Compile the tile once for its eight instances
 no_inline -module "slic_tile"

@@ -128,13 +128,10 @@ Figures name the run that made them. "Open" means not measured yet.
   the second release run left an M2 short above the lane-0 bank-1 SRAM at
   x 313 um (where the run of 1420bc5 left 8) and an M4 end-of-line violation
   against VDD, which is also the engine's one DRC failure. Not traced.
-- Flat timing fails on the second release run's routed engine (before its
-  ECO) and tile: func setup -68.2 ps at SS (as the engine's sign-off), hold
-  -24.2 ps at FF (7.0 ps worse than the tile views give), shift hold
-  -12.1 ps at FF (runs/release_run_2.rst). Its worst tile paths were
-  crossings from tile outputs into the flush queues, which the script then
-  counted as inside the tiles; it now reports the two apart and has not been
-  run since.
+- Flat timing fails on the probe's ECO database with the routed tile:
+  func setup -7.7 ps at SS, hold -18.0 ps at SS and -17.6 ps at FF, shift
+  hold -0.4 ps at FF. Every worst path crosses a tile's edge; inside the
+  tiles flat timing equals the tile alone (runs/engine_route_5.rst).
 - Idle (16.48%) and half-load (60.64%) power miss their limits on the
   release run's routed netlists, because the spine's ungated upper clock tree, with the
   balance's delay chains and large drivers, runs on every cycle.
