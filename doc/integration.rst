@@ -421,14 +421,15 @@ the engine's sign-off these are:
 Open misses
 -----------
 
-The engine is not signed off. The first five rows below come from the
-sign-off command on the second release run's routed engine ahead of its ECO
-(run record "Second release run: tile signed off, engine routed with one
-violation"); the others are those of earlier runs, named in each row. The
-figures match the sign-off's pending list (``signoff/pending``). On that
-database equivalence, structure, the grid, placement, the macros and the
-constraint checks pass; power, IR drop, DRC and LVS were not run on it (on
-the first release run the static IR drop passed, VDD 1.72%, VSS 1.88%).
+The engine is not signed off. The first six rows below come from the
+sign-off command on the engine of a probe of the flow of 20bc73c, built from
+the second release run's clock tree and routed tile, after its swap-only ECO
+(run record "Engine closure at global route, and the swap-only ECO"); the
+others are those of earlier runs, named in each row. The figures match the
+sign-off's pending list (``signoff/pending``). On that database power, IR
+drop, equivalence, structure, crossings, the grid, placement, the macros and
+the constraint checks pass. DRC was run on the second release run's routed
+engine, where it fails only on the router's one M4 end-of-line violation.
 
 .. list-table::
    :header-rows: 1
@@ -440,41 +441,42 @@ the first release run the static IR drop passed, VDD 1.72%, VSS 1.88%).
      - Cause
    * - Setup slack
      - no negative slack
-     - -68.2 ps at SS on 268 endpoints
-     - spine paths such as ``u_io.u_reader.pass_frame[0]`` to the
-       sequencer's read base; the ECO's threshold swap and setup repair
-       reached -2.9 ps on estimates, but its routed result was not yet
-       measured
+     - -20.6 ps at SS on 10 endpoints
+     - the pixel data into tiles 3 and 7, then the AXI writer's skid-gate
+       enables (input ports through three gates to gates clocked about
+       270 ps ahead of their registers). Threshold swaps after routing took
+       it from -56.8 ps; the repair with cells after routing has not run on
+       the engine
    * - Hold slack
      - no negative slack
-     - -17.2 ps at FF on 461 endpoints, -5.6 ps at TT on 3
-     - tile outputs into the flush queues (tile 7's ``flush_data[44]``
-       worst), left for the ECO's hold chains
+     - -17.6 ps at FF on 175 endpoints; -4.9 ps at SS, -7.1 ps at TT
+     - register paths between spine branches (tile 3's flush queue into
+       ``u_core.u_accum.eligible[3]``) and tile 7's ``res_data`` into the
+       label unit; chained at 15 ps on the global routes, which routing
+       moved by more
    * - Slew
      - 0.32 ns
-     - 152 pins over at SS, worst 0.5755 ns at ``hold_chain_269_0/A``
-     - hold chain buffers and long spine nets left for the ECO's design
-       repair
+     - 59 pins over at SS, worst 0.3942 ns
+     - long spine nets after routing
    * - Clocks
      - port-register skew 44.45 ps, clock slew 60 ps
-     - 123.5 ps at SS at ``u_io.u_reader.u_inlet.port_ready``; 61.5 ps of
-       clock slew at TT on 2 pins
-     - one port register clocked late; not traced
-   * - Routing
-     - no violation
-     - 2 violations: an M2 short at (313.46, 184.83) um, an M4 end-of-line
-       violation against VDD at (286.74, 73.19) um
-     - not traced. The three M4 spacing violations at the SRAM stacks of
-       earlier runs are gone with the 0.54 um gap between the stacked SRAMs
-   * - Flat timing (run 9)
+     - 97.2 ps at SS at ``u_io.u_reader.u_inlet.port_ready``; 149.5 ps of
+       clock slew at TT on 76 pins
+     - the port register's branch of four buffers after the reader's run
+       gate keeps its global-route delay while the rest of the tree comes
+       out earlier after routing; the clock slew's worst net runs from a
+       buffer west of an accumulator SRAM to registers east of it
+   * - Routing and LVS
+     - no violation, no short
+     - 15 violations with 5 shorts, all at x 304 to 310 um, y 92 to 95 um
+     - hold chain nets crowded at the lower corner of the lane-0 bank-1
+       accumulator SRAM
+   * - Flat timing
      - no negative slack
-     - ``func`` slow setup -334.3 ps on 181 endpoints, ``func`` hold
-       -127.8 ps at FF, ``shift`` hold -127.7 ps at FF
-     - pixel data into tile 7's edge registers, where the wire from one
-       ``BUFx12f`` in the spine to the far tile's input takes about 740 ps
-       and its slow edge is timed only flat. The engine's sign-off found no
-       setup path worse than -101.7 ps on the same database. Hold is the
-       early-clocked reset register's.
+     - ``func`` setup -7.7 ps at SS, hold -18.0 ps at SS and -17.6 ps at FF;
+       ``shift`` hold -0.4 ps at FF
+     - every worst path crosses a tile's edge; inside the tiles flat timing
+       equals the tile alone
    * - Recorded figures (run 9)
      - as recorded
      - setup -0.10173 ns, hold -0.12777 ns, 4 exceptions on 16 endpoints,
