@@ -229,3 +229,33 @@ the fast corner; the worst paths are crossings. Flat setup (-7.7 ps) is
 better than the view-based sign-off (-20.6 ps), whose slow tile view takes a
 120 ps edge at every input; flat hold at the slow corner (-18.0 ps) is worse
 than the sign-off's (-4.9 ps).
+
+Power ratios of the probe
+-------------------------
+
+``scripts/power_ratios.sh`` on the ECO database (``e2eco2``) and the routed
+tile with their SPEF, at TT, from the bench's windows (1,349 s; it first
+failed to build its gate-level bench because the settings file's title,
+a comment starting with "Verilator", was read as a metacomment, fixed in
+59db0bc). SRAM figures come from the fakeram typical model and are
+estimates::
+
+    window level    registers      clock  combinational       SRAM      cells      total
+    full   tile         4.948      5.568          4.263       none     14.779     14.779
+    full   spine        4.294     12.138          9.311     44.223     25.744     69.967
+    full   engine      43.877     56.684         43.412     44.223    143.973    188.196
+    idle   tile         0.472      1.363          0.045       none      1.880      1.880
+    idle   spine        1.309      7.350          0.176     19.960      8.835     28.795
+    half   spine        3.095     10.315          5.159     35.287     18.570     53.857
+    half   engine      25.491     38.117         23.734     35.287     87.341    122.628
+
+    tile   cells, idle 12.72% and half load 58.17% of full load
+    spine  cells, idle 34.32% and half load 72.13% of full load
+    engine cells, idle 16.59% and half load 60.67% of full load
+    power_ratios: idle/full 16.59% (limit 15%) FAIL
+    power_ratios: half/full 60.66% (limit 60%) FAIL
+
+Removing the 917 dummy loads did not lower the ratios (first release run
+16.48% and 60.64%): the spine's clock network still takes 7.35 mW of its
+8.84 mW of cell power while idle (``idle spine`` row: clock 7.350 of
+8.835 mW).

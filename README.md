@@ -87,8 +87,8 @@ Figures name the run that made them. "Open" means not measured yet.
 | Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
 | SLVT share | at most 28% of cells | 8.4% tile; engine 7.42% (5,112 of 68,868 cells, probe of 20bc73c after its ECO; release run before its ECO 4.9%) | `make block-metrics-tile`, runs/tile_route_3.rst; runs/engine_route_5.rst (count of the final netlist) |
 | Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, release run before its ECO, as on run 9 after its ECO) | as above |
-| Idle power | at most 15% of full load | 16.48% on the release run's routed engine (before its ECO) and tile with their SPEF, TT (miss: the spine's ungated upper clock tree takes 7.32 of its 8.79 mW while idle); 12.72% within a tile; run 9's ECO 16.73% | `scripts/power_ratios.sh` on the release run's databases, runs/release_1_0.rst |
-| Half-load power | at most 60% of full load | 60.64% (miss; full load 144.6 mW of standard cells, SRAMs 44.2 mW by the fakeram model, an estimate); run 9's ECO 60.84% | as above |
+| Idle power | at most 15% of full load | 16.59% on the probe of 20bc73c after its ECO with the routed tile, SPEF, TT (miss: the spine's clock network takes 7.35 of its 8.84 mW of cell power while idle); 12.72% within a tile; first release run 16.48% | `scripts/power_ratios.sh`, runs/engine_route_5.rst; runs/release_1_0.rst |
+| Half-load power | at most 60% of full load | 60.66% on the same probe (miss; full load 144.0 mW of standard cells, SRAMs 44.2 mW by the fakeram model, an estimate); first release run 60.64% | as above |
 | Static IR drop | 0.6% tile, 2.4% engine | tile passes (0.397% VDD, 0.365% VSS in runs/tile_route_3.rst; the second release run's tile sign-off passes it again); engine 1.886% VDD, 1.714% VSS on the second release run's routed database before its ECO (sign-off `--only power,ir`) | runs/release_run_2.rst; runs/tile_route_3.rst |
 | Coverage, lines and branches | 90% | tile 100% and 100%, engine 99.9% and 99.5% | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
 | Mutants caught | 85% of 30, 70% of 20 | engine 28 of 30 and 18 of 20, tile 29 of 30 and 17 of 20; engine survivors 16 and 20 and tile survivors 21 and 103 are argued in the run record "Engine and tile mutants, draw at d2ba92f" | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
@@ -132,9 +132,10 @@ Figures name the run that made them. "Open" means not measured yet.
   func setup -7.7 ps at SS, hold -18.0 ps at SS and -17.6 ps at FF, shift
   hold -0.4 ps at FF. Every worst path crosses a tile's edge; inside the
   tiles flat timing equals the tile alone (runs/engine_route_5.rst).
-- Idle (16.48%) and half-load (60.64%) power miss their limits on the
-  release run's routed netlists, because the spine's ungated upper clock tree, with the
-  balance's delay chains and large drivers, runs on every cycle.
+- Idle (16.59%) and half-load (60.66%) power miss their limits on the
+  probe's routed netlists (16.48% and 60.64% on the first release run's),
+  because the spine's ungated upper clock tree, with the balance's delay
+  chains and large drivers, runs on every cycle.
 - The ECO's SLVT swap made run 9's worst setup slack 9.1 ps worse; the
   cause has not been traced.
 - The committed flow no longer builds run 9 or run 10: since 9afb7aa the
