@@ -259,3 +259,15 @@ Removing the 917 dummy loads did not lower the ratios (first release run
 16.48% and 60.64%): the spine's clock network still takes 7.35 mW of its
 8.84 mW of cell power while idle (``idle spine`` row: clock 7.350 of
 8.835 mW).
+
+The same test was run again with the hook as committed in 59db0bc
+(extraction in a session of its own, the second route into a report of its
+own, at most 15 rounds, violation counts compared) at 6 threads; it ended
+with::
+
+    [INFO FLW-0133] 2 nets changed; routing them again.
+    [INFO FLW-0134] The repair's route left 0 violations, the first route 0.
+
+On the tile the hold chains found no endpoint under the 30 ps margin given
+for the test although OpenROAD reported 6.5 ps of hold; that has not been
+traced, and on the engine's global route the same procedure found 809.
