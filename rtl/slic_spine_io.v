@@ -90,7 +90,10 @@ module slic_spine_io (
   input  wire          sweep_done
 );
 
-  wire rst_n = spine_rst_n;
+  // Reset the port units also from the port's own reset register
+  // A peer on rst_n may present a transfer from the first edge at which it samples rst_n high, which
+  // is the edge at which spine_rst_n is still low. Every port register must be idle by then.
+  wire rst_n = spine_rst_n & early_rst_n;
 
   // Fixed AXI fields
   assign m_axi_arsize  = 3'd5;

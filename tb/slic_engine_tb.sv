@@ -711,12 +711,10 @@ module slic_engine_tb;
         end
       end
 
-      // Send nothing until s_cmd_tready has fallen
-      // A pulse shorter than the reset pipeline ends while the port still takes words, and the reset that
-      // follows drops them.
+      // Present the next word from the first edge at which the design samples rst_n high
+      // An AXI4-Stream master on the same ARESETn may assert TVALID from that edge on.
       DRIVE_SETTLE: begin
-        if (!s_cmd_tready)
-          drive_state = DRIVE_RUN;
+        drive_state = DRIVE_RUN;
       end
       DRIVE_FRAMES: begin
         if (frame_done_count >= drive_value) begin

@@ -463,6 +463,17 @@ def case_reset():
     case.config(4, moved)
     case.start(4, 0x0A05)
     case.wait_frames(3)
+
+    # Reset for one cycle while idle, and present a CONFIG and a START on the first cycle after it
+    # The words must wait until the port opens after the clear sweep, and the frame must run.
+    case.wait_cycles(200)
+    case.reset(1)
+    first = replace(single,
+                    label_base=case.allocate(model.ROW_BYTES * CELL, model.PIXEL_ALIGN),
+                    center_base=case.allocate(model.CENTER_ROW_STRIDE, model.CENTER_ALIGN))
+    case.config(0, first)
+    case.start(0, 0x0A06)
+    case.wait_frames(4)
     case.end()
     return case
 
