@@ -9,7 +9,7 @@ proc slvt_swap {margin path_count rounds} {
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay max -group_path_count $path_count -endpoint_path_count 1 \
-                      -slack_max [expr {$margin * 1e-12}]]
+                      -slack_max $margin]
         if {![llength $ends]} {
             break
         }

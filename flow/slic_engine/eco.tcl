@@ -46,7 +46,7 @@ proc hold_vt_swap {margin room rounds} {
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
         set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                      -slack_max [expr {$margin * 1e-12}]]
+                      -slack_max $margin]
         if {![llength $ends]} {
             break
         }

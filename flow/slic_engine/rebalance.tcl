@@ -259,7 +259,7 @@ proc hold_chains {margin fast_step slow_step master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max [expr {$margin * 1e-12}]]
+                  -slack_max $margin]
     set plans {}
     foreach path_end $ends {
         set pin [$path_end pin]
@@ -340,7 +340,7 @@ proc hold_branches {margin fast_step slow_step master_name} {
     set block [ord::get_db_block]
     set master [[ord::get_db] findMaster $master_name]
     set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max [expr {$margin * 1e-12}]]
+                  -slack_max $margin]
     # Collect each endpoint's input pins on its hold path before any edit, from the endpoint back
     # to the launching clock pin
     set plans {}

@@ -18,7 +18,7 @@ set db [ord::get_db]
 set margin 5.0
 for {set round 1} {$round <= 3} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
-                  -slack_max [expr {$margin * 1e-12}]]
+                  -slack_max $margin]
     if {![llength $ends]} {
         break
     }
