@@ -5,7 +5,8 @@ source [file join $::env(PROJECT_DIR) flow constraints slic_engine.func.sdc]
 
 # Free the scan enable
 # The flow times scan_en and the chains at the functional period, so that hold repair covers the
-# shift paths between scan flops too. Sign-off holds scan_en in each mode.
+# shift paths between scan flops too. Sign-off holds scan_en low in the functional mode and times
+# it in the shift mode.
 unset_case_analysis [get_ports scan_en]
 
 # Scan enable setup

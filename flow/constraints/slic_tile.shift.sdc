@@ -5,10 +5,10 @@ create_clock -name scan_clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Scan shift
-# Hold scan_en high, because this mode times the chains only and every clock gate is open through
-# its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# Leave scan_en free, so that its paths to every scan flop's SE and every clock gate's test enable
+# are timed against the 3 ns budget below. A case value on the port, or on those pins, would drop
+# these checks. The functional paths are then timed at the shift period too.
 
 # Port loads and drivers
 set_load 5 [all_outputs]
