@@ -3,6 +3,7 @@
 module slic_io_command (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        port_rst_n,
   input  wire        scan_en,
   input  wire        sweep_done,
 
@@ -56,7 +57,7 @@ module slic_io_command (
     .clk        (clk),
     .run_clk    (clk),
     .run        (1'b1),
-    .rst_n      (rst_n),
+    .rst_n      (port_rst_n),
     .scan_en    (scan_en),
     .allow      (sweep_done),
     .port_valid (s_cmd_tvalid),

@@ -3,6 +3,7 @@
 module slic_io_reader (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,
   input  wire         run,
   input  wire         scan_en,
 
@@ -139,7 +140,7 @@ module slic_io_reader (
     .clk       (clk),
     .run_clk   (run_clk),
     .run       (run),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .scan_en   (scan_en),
     .in_valid  (ar_push),
     .in_ready  (ar_ready),
@@ -270,7 +271,7 @@ module slic_io_reader (
     .clk        (clk),
     .run_clk    (run_clk),
     .run        (run),
-    .rst_n      (rst_n),
+    .rst_n      (port_rst_n),
     .scan_en    (scan_en),
     .allow      (list_count != 5'd0),
     .port_valid (m_axi_rvalid),

@@ -3,6 +3,7 @@
 module slic_io_status (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        port_rst_n,
   input  wire        scan_en,
 
   input  wire        reserve_request,
@@ -99,7 +100,7 @@ module slic_io_status (
     .clk       (clk),
     .run_clk   (clk),
     .run       (1'b1),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .scan_en   (scan_en),
     .in_valid  (queue_valid),
     .in_ready  (slice_ready),

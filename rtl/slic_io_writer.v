@@ -3,6 +3,7 @@
 module slic_io_writer (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         port_rst_n,
   input  wire         run,
   input  wire         scan_en,
 
@@ -98,7 +99,7 @@ module slic_io_writer (
     .clk       (clk),
     .run_clk   (run_clk),
     .run       (run),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .scan_en   (scan_en),
     .in_valid  (aw_push),
     .in_ready  (aw_ready),
@@ -130,7 +131,7 @@ module slic_io_writer (
     .clk       (clk),
     .run_clk   (run_clk),
     .run       (run),
-    .rst_n     (rst_n),
+    .rst_n     (port_rst_n),
     .scan_en   (scan_en),
     .in_valid  (w_push),
     .in_ready  (w_ready),
@@ -200,7 +201,7 @@ module slic_io_writer (
 
   slic_clock_gate u_response_gate (
     .clk         (clk),
-    .enable      ((~rst_n | m_axi_bready) & run),
+    .enable      ((~port_rst_n | m_axi_bready) & run),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );
@@ -213,9 +214,17 @@ module slic_io_writer (
   assign b_hit = response_valid & ready_delayed;
 
   always @(posedge run_clk) begin
+    if (!port_rst_n) begin
+      m_axi_bready  <= 1'b0;
+      ready_delayed <= 1'b0;
+    end else begin
+      m_axi_bready  <= list_count != 5'd0;
+      ready_delayed <= m_axi_bready;
+    end
+  end
+
+  always @(posedge run_clk) begin
     if (!rst_n) begin
-      m_axi_bready           <= 1'b0;
-      ready_delayed          <= 1'b0;
       center_row_done        <= 1'b0;
       center_row_done_parity <= 1'b0;
       write_error_valid      <= 1'b0;
@@ -223,8 +232,6 @@ module slic_io_writer (
       labels_done_valid      <= 1'b0;
       labels_done_frame      <= 2'd0;
     end else begin
-      m_axi_bready           <= list_count != 5'd0;
-      ready_delayed          <= m_axi_bready;
       center_row_done        <= b_hit & list_head[4] & list_head[1];
       center_row_done_parity <= list_head[0];
       write_error_valid      <= b_hit & (response_code != 2'd0);

@@ -90,10 +90,12 @@ module slic_spine_io (
   input  wire          sweep_done
 );
 
-  // Reset the port units also from the port's own reset register
-  // A peer on rst_n may present a transfer from the first edge at which it samples rst_n high, which
-  // is the edge at which spine_rst_n is still low. Every port register must be idle by then.
-  wire rst_n = spine_rst_n & early_rst_n;
+  wire rst_n = spine_rst_n;
+
+  // Reset the port registers also from the port's own reset register
+  // A peer on rst_n may present a transfer from the first edge at which it samples rst_n high, one
+  // edge before spine_rst_n lets go, so every port's valid and ready must be low by then.
+  wire port_rst_n = spine_rst_n & early_rst_n;
 
   // Fixed AXI fields
   assign m_axi_arsize  = 3'd5;
@@ -161,6 +163,7 @@ module slic_spine_io (
   slic_io_command u_command (
     .clk               (clk),
     .rst_n             (rst_n),
+    .port_rst_n        (port_rst_n),
     .scan_en           (scan_en),
     .sweep_done        (sweep_done),
     .s_cmd_tvalid      (s_cmd_tvalid),
@@ -186,6 +189,7 @@ module slic_spine_io (
   slic_io_status u_status (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .scan_en          (scan_en),
     .reserve_request  (reserve_request),
     .reserve_grant    (reserve_grant),
@@ -262,6 +266,7 @@ module slic_spine_io (
   slic_io_reader u_reader (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .port_rst_n           (port_rst_n),
     .run                  (run),
     .scan_en              (scan_en),
     .m_axi_arvalid        (m_axi_arvalid),
@@ -367,6 +372,7 @@ module slic_spine_io (
   slic_io_writer u_writer (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .port_rst_n             (port_rst_n),
     .run                    (run),
     .scan_en                (scan_en),
     .m_axi_awvalid          (m_axi_awvalid),
