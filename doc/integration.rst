@@ -13,11 +13,14 @@ Status and Targets and results).
 Ports and budgets
 -----------------
 
-Every functional input is registered at the boundary and every functional
-output comes straight from a register. A budget is the part of the 889 ps
-period that the engine takes inside its outline, counted from the mean clock
-arrival at its port registers, not from the ``clk`` pin. The SoC's paths get
-the rest, less the 27 ps setup uncertainty.
+Every functional input is registered at the boundary except
+``m_axi_arready``, ``m_axi_awready``, ``m_axi_wready`` and ``m_sts_tready``,
+which reach the clock-gate enables and next-state logic of the output slices
+before a register. Every functional output is a constant or comes straight
+from a register. A budget is the input or output delay outside the engine,
+the part of the 889 ps period given to the SoC's paths. It is counted from
+the mean clock arrival at the engine's port registers, not from the ``clk``
+pin. The engine's own paths get the rest, less the 27 ps setup uncertainty.
 
 ========================================= ====== ============ ========== ===================================
 Ports                                     Edge   Layers       Budget     Peer
@@ -26,11 +29,16 @@ Ports                                     Edge   Layers       Budget     Peer
 ``rst_n``                                 west   M6           445 ps     reset synchronizer of the SoC
 ``m_axi_*``                               west   M4, M6       355 ps     NoC router next to the engine
 ``s_cmd_*``, ``m_sts_*``                  east   M4, M6       445 ps     scheduler across the die
-``scan_en``, ``scan_in``, ``scan_out``    east   M4, M6       445 ps     test controller (10 ns in shift)
+``scan_en``                               east   M4, M6       3 ns       test controller, shift mode only
+``scan_in``, ``scan_out``                 east   M4, M6       445 ps     test controller (3 ns in shift)
 ========================================= ====== ============ ========== ===================================
 
-In shift mode every port has a budget of 3 ns. The budgets are timed with a
-``BUFx2_ASAP7_75t_L`` driving every input and a load of 5 fF on every port.
+In shift mode (10 ns) every port has a budget of 3 ns. ``scan_en`` is held at
+0 in functional mode, so it is timed only in shift mode, to the ``SE`` pin of
+every scan flop and the test enable of every clock gate. In functional mode
+``scan_in`` and ``scan_out`` are timed for hold only. The budgets are timed
+with a ``BUFx2_ASAP7_75t_L`` driving every input and a load of 5 fF on every
+port.
 
 Pins alternate between M4 and M6 along the spine's height, 2 um inside the
 spine's edges. ``clk`` and ``rst_n`` sit on the spine's center line on the
@@ -307,37 +315,28 @@ is clocked in both. The slow file read at the fast corner would therefore
 shift the tile's port paths by 101 to 120 ps. The rest of each file is the
 constraints as OpenSTA's ``write_sdc`` writes them, with ports or pins of
 equal settings in one command. These are the clock, its uncertainty,
-propagated clocks, case analysis on ``scan_en``, port loads and driving
+propagated clocks, the functional mode's case value on ``scan_en``, port loads and driving
 cells, the derates (10% on the SRAMs) and the false paths.
 
 Clock gates in shift mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``shift`` constraints hold ``scan_en`` at 1, which opens every clock gate
-through its test enable. OpenSTA disables the clock arc (CLK to GCLK) of an
+The ``shift`` constraints leave ``scan_en`` free, so that its paths to every
+``SE`` pin and every clock gate's test enable are timed against its 3 ns
+budget. The functional paths are then timed at the 10 ns shift period as
+well. The ``func`` constraints hold ``scan_en`` at 0 on the port, which opens
+no gate.
+
+Keep ``scan_en`` free if you write your own ``shift`` constraints. A case
+value of 1 on the port, or on the ``SE`` and test-enable pins, removes the
+checks on ``scan_en``. OpenSTA also disables the clock arc (CLK to GCLK) of an
 ASAP7 ``ICGx1`` whose ENA or SE is held at 1, so no rising edge passes the
-gate and the registers behind it have no clock. With ``scan_en`` held on its
-port, 4,804 of the tile's 5,129 registers are unclocked in a plain OpenSTA
-session, and ``check_setup`` reports 8,497 unconstrained endpoints. Sign-off
-times every register in this mode.
-
-The ``shift`` hand-off SDC therefore holds ``scan_en`` at 1 on the pins that
-it reaches instead of on the port. These are the SE pins of the tile's 5,129
-scan flops, in one ``set_case_analysis 1`` command. The 59 clock gates get no
-case value, and a ``set_false_path -to`` on their ENA and SE pins removes the
-setup and hold checks that the constant would have removed. The clock then
-passes each gate with the gate's own delay, and the file names only ports and
-leaf pins. Its header states which case value was moved and how many gates it
-holds open. The ``func`` SDC holds ``scan_en`` at 0, which opens no gate, so
-it keeps the case value on the port.
-
-The view script moves the value while it reads the sign-off constraints, so
-the reference register is chosen among all registers in both modes. A
-``-combinational`` generated clock on each gate's GCLK does not serve as a
-substitute, because OpenSTA cannot trace its source latency through the
-disabled arc. The gated clocks then start at 0 ps instead of 201 to 235 ps
-(slow corner), and hold reads 186.7 ps negative. If you write your own
-``shift`` constraints, keep ``scan_en`` off the port in the same way.
+gate and the registers behind it have no clock. With ``scan_en`` held at 1 on
+its port, 4,804 of the tile's 5,129 registers are unclocked in a plain
+OpenSTA session. The view script guards against such a value: where a case
+value holds a clock gate open, it moves the value to the leaf pins that it
+holds, removes the checks on the gate's enable pins, and states this in the
+file's header.
 
 Checking the hand-off SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~

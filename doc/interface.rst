@@ -10,8 +10,11 @@ Admiral-SLIC specification (section Arithmetic, with its subsection Update).
 You can verify the engine from these two documents alone.
 
 All signals are synchronous to the rising edge of ``clk``. Every functional
-input is registered at the boundary, and every functional output comes
-straight from a register.
+input is registered at the boundary except ``m_axi_arready``,
+``m_axi_awready``, ``m_axi_wready`` and ``m_sts_tready``, which reach the
+clock-gate enables and next-state logic of the output slices before a
+register. Every functional output is a constant or comes straight from a
+register.
 
 Engine ports
 ------------
@@ -174,15 +177,22 @@ packet. After a malformed packet the next word is read as a header.
 Back-pressure
 ~~~~~~~~~~~~~
 
-``s_cmd_tready`` is low in these cases:
+``s_cmd_tready`` is low while the logic behind the port is in reset and
+during the accumulator clear sweep after reset. A word is held in these
+cases:
 
-* while the logic behind the port is in reset
-* during the accumulator clear sweep after reset
-* while a START would find the frame queue full (one running and one waiting
-  frame)
-* while a BAD_PACKET record finds the status queue full
+* a START finds the frame queue full (one running and one waiting frame)
+* a BAD_PACKET record finds the status queue full
 
-A CONFIG word is not held for a running frame.
+A held word waits in the port's two-word input buffer, and the port takes at
+most one word after it before ``s_cmd_tready`` falls. A START that meets a
+full frame queue is therefore taken and waits in the engine. Every word
+behind a held word waits with it, and nothing is lost or reordered. A CONFIG
+word waits only behind a held word, never for a running frame.
+
+The port takes about one word in 2.5 cycles (120 CONFIG words in 299
+cycles). Apart from the cases above, ``s_cmd_tready`` is low for at most 3
+cycles at a time.
 
 Status records
 --------------
@@ -218,7 +228,10 @@ Bits     Field
 FRAME_DONE is sent only after the write response of every label, distance
 and center burst of the frame has returned. When you read DRAM on receiving
 it, you see the frame's final data. Records leave in the order in which they
-were made.
+enter the status queue. A FRAME_DONE enters its reserved place when the
+frame's last write response returns, and a BAD_PACKET record enters when it
+finds a free place. A FRAME_DONE can therefore leave ahead of the records of
+malformed packets that were taken before its last write response.
 
 DRAM formats
 ------------
@@ -289,11 +302,16 @@ Ordering and collisions
        ones apply to the next START of s.
    * - START while a frame runs
      - Queued. It begins when the running frame's last pass has finished its
-       scan. With a frame already waiting, ``s_cmd_tready`` stays low.
+       scan. With a frame already waiting, the START waits in the engine
+       until then, and every word behind it waits too, a CONFIG included
+       (see Back-pressure).
    * - Center row read in pass p+1 while pass p's write of that row is in
        flight
      - The read is not issued until every write response for that row has
        returned.
+   * - Prior center region that is the center region of an earlier frame
+       still in flight
+     - Not supported. Start the frame after that frame's FRAME_DONE.
    * - Pixel and center reads on the one R channel
      - Read data returns in issue order. A read is issued only when its data
        can be taken once the data ahead of it is taken (see Read ordering).
@@ -316,13 +334,18 @@ center store, so that row drains without further read data. A center row is
 read only into a free place of the center store. Center reads are never held
 behind pixel data that waits for them.
 
+Your slave must accept write addresses and data and return write responses
+without waiting for read data to be taken, because in the last pass the
+engine can hold ``m_axi_rready`` low until label results have been written.
+
 Reset
 -----
 
-``rst_n`` is registered at the port and reaches every spine unit two cycles
-after it is sampled, and the tiles' logic four cycles after. From the second
-rising edge after ``rst_n`` is sampled low until the engine is ready again,
-every valid and ready output is 0 (``m_axi_arvalid``, ``m_axi_awvalid``,
+``rst_n`` is registered at the port. It reaches the spine's port units one
+cycle after it is sampled, the rest of the spine two cycles after, and the
+tiles' logic four cycles after. From the first rising edge after ``rst_n`` is
+sampled low until the engine is ready again, every valid and ready output is
+0 (``m_axi_arvalid``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``, ``s_cmd_tready``,
 ``m_sts_tvalid``). A reset pulse must be at least 4 cycles long after
 power-up. Once the clock has run for that long, a pulse of one cycle resets every
@@ -333,7 +356,9 @@ and AXI transaction. Because ``rst_n`` is also ARESETn of the link and of both
 streams, the peers drop their side of any transfer in flight. After reset
 the accumulators are cleared by a sweep of 256 cycles. ``s_cmd_tready`` rises
 at most 300 cycles after ``rst_n`` is sampled high, and no AXI transfer
-starts before a START has been accepted.
+starts before a START has been accepted. Your master can present a word from
+the first edge at which it samples ``rst_n`` high. The port takes it once
+the sweep has ended.
 
 Tile ports
 ----------

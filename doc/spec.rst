@@ -363,8 +363,10 @@ every flop, also from a pulse of one cycle while every gate is closed.
 Scan
 ----
 
-Full scan is used. ``scan_en`` is held at 0 in ``func`` and at 1 in ``shift``
-by case analysis, and every clock gate's test enable is ``scan_en``.
+Full scan is used. ``scan_en`` is held at 0 in ``func`` by case analysis and
+left free in ``shift``, where its paths to every ``SE`` pin and clock gate
+are timed against a 3 ns budget. Every clock gate's test enable is
+``scan_en``.
 ``scan_en`` and ``clk`` are never registered at a boundary.
 
 Scan is inserted by the flow, not in the RTL. Before placement every flop

@@ -63,5 +63,6 @@ utl::info FLW 43 "Swapped $swapped flops for scan flops."
 
 # Free the scan enable
 # From here on the flow times scan_en and the chains at the functional period, so that hold repair
-# covers the shift paths between scan flops too. Sign-off holds scan_en in each mode.
+# covers the shift paths between scan flops too. Sign-off holds scan_en low in the functional mode
+# and times it in the shift mode.
 unset_case_analysis [get_ports scan_en]

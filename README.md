@@ -158,10 +158,8 @@ Figures name the run that made them. "Open" means not measured yet.
   tests timing, not function.
 - Scan data into the tiles in functional mode is listed as a static
   crossing with its reason, which the sign-off prints as not verified.
-- The hand-off SDC of the shift mode moves the ``scan_en`` case value onto
-  the scan flops' SE pins and sets no paths to the clock gates' enables, so
-  that OpenSTA clocks the registers behind the open gates
-  (runs/views_shift.rst). It has been checked in OpenSTA on the tile only.
+- The shift mode leaves ``scan_en`` free. Its hand-off SDC has not yet been
+  written and checked from a routed database with these constraints.
 - The flow's run keys name the variant's own output paths, so a variant of
   a run (such as run 10) is built again from synthesis.
 
