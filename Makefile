@@ -120,7 +120,7 @@ views: views-tile views-engine
 views-tile views-engine: views-%:
 	scripts/views.sh $*
 
-# Move one input budget of the tile's hand-off SDC by 20 ps, or hold scan_en on its port again in
+# Move one input budget of the tile's hand-off SDC by 20 ps, or hold scan_en at 1 on its port in
 # the shift SDC, and the check must fail on each
 views-check-bad:
 	scripts/views.sh --bad tile

@@ -451,8 +451,7 @@ engine, where it fails only on the router's one M4 end-of-line violation.
      - -17.6 ps at FF on 175 endpoints; -4.9 ps at SS, -7.1 ps at TT
      - register paths between spine branches (tile 3's flush queue into
        ``u_core.u_accum.eligible[3]``) and tile 7's ``res_data`` into the
-       label unit; chained at 15 ps on the global routes, which routing
-       moved by more
+       label unit; the hold chains of that flow took a margin of zero
    * - Slew
      - 0.32 ns
      - 59 pins over at SS, worst 0.3942 ns

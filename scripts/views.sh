@@ -81,7 +81,7 @@ check() {
     timeout 3600 sta -no_init -no_splash -exit -threads "$threads" scripts/views_check.tcl > "$log" 2>&1
 }
 
-# Check two bad hand-off SDCs: one port budget moved, and a case value back on its port
+# Check two bad hand-off SDCs: one port budget moved, and scan_en held at 1 on its port
 # As for the project's other checks, a bad input must make the check fail: the script exits 1
 # when the check finds both bad cases, and 0 when it passes either of them, so that a run that
 # expects failure sees a check that has gone blind.
@@ -111,17 +111,15 @@ if [ "$bad" -eq 1 ]; then
   grep "^views_check" build/views/bad/$tag.check.log | sed "s/^/views: /"
   [ "$status" -eq 0 ] && passed_bad "a hand-off SDC with a moved budget"
 
-  # Hold the moved case value on its port again, which stops the clock at the open gates
+  # Hold scan_en at 1 on its port in the shift SDC, which stops the clock at the open gates
   tag=$design.shift.slow
   for file in "$out/$tag.sdc" "$out/check/$tag.original" "$out/$design.slow.spef"; do
     [ -f "$file" ] || fail "missing $file; run make views-${design#slic_} first"
   done
   sdc=build/views/bad/$tag.sdc
-  read -r value port <<< "$(sed -n 's/^# Case value \([01]\) of \(\S*\) is set on .*/\1 \2/p' "$out/$tag.sdc" | head -1)"
-  [ -n "$port" ] || fail "no moved case value in $out/$tag.sdc"
   cp "$out/$tag.sdc" "$sdc"
-  echo "set_case_analysis $value [get_ports {$port}]" >> "$sdc"
-  echo "views: bad case: $port held at $value on its port in $sdc"
+  echo "set_case_analysis 1 [get_ports {scan_en}]" >> "$sdc"
+  echo "views: bad case: scan_en held at 1 on its port in $sdc"
   check "$tag" "$sdc" "$out/check/$tag.original" build/views/bad/$tag.check.log
   status=$?
   grep "^views_check" build/views/bad/$tag.check.log | sed "s/^/views: /"

@@ -131,8 +131,7 @@ proc ::repair_timing_helper { args } {
   log_cmd repair_timing -setup {*}$setup_args {*}$args -setup_margin 25 -repair_tns 50 -max_passes 30 -verbose
 
   # Chain hold again on the repaired paths, with margin
-  # After routing, 461 endpoints of the second release run missed hold at the fast corner by up to
-  # 17.2 ps, against chains made at a margin of 10 ps on the global routes; the margin is now 15 ps.
+  # Routing moves hold by up to about 18 ps at the fast corner, so the chains aim 15 ps over zero.
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental

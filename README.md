@@ -112,7 +112,8 @@ Figures name the run that made them. "Open" means not measured yet.
   gate enables). The skid gates are clocked about 270 ps ahead of their
   registers, and their enables come from input ports through three gates.
 - Hold after routing: -17.6 ps at FF on 175 endpoints on the same probe,
-  against chains made at 15 ps on the global routes; threshold swaps moved
+  in a flow whose repair margins were passed as zero (only endpoints that
+  already failed on the global routes were chained); threshold swaps moved
   none of them.
 - The port register u_io.u_reader.u_inlet.port_ready is clocked 97.2 ps from
   the port registers' mean after routing (the probe) and 123.5 ps on the
