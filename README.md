@@ -147,10 +147,12 @@ Figures name the run that made them. "Open" means not measured yet.
   was measured (runs/engine_route_5.rst), and from the release runs
   otherwise.
 - The tile's insertion misses the plan's 260 ps by about 39 ps.
-- Mutant survivors engine 16 and 20 and tile 21 and 103 change no port
-  value in the bench's simulator, and engine 16 would show only in a
-  four-state simulation (run record "Engine and tile mutants, draw at
-  d2ba92f"). Tile survivors 106 and 109 have not been examined.
+- Mutant survivors engine 16, 20, 100 and 109 and tile 21 and 103 change no
+  port value in the bench's simulator, and engine 16 would show only in a
+  four-state simulation (run records "Engine and tile mutants, draw at
+  d2ba92f" and "Engine mutants after the port reset change, draw at
+  dbfaf3b"). These are arguments, not proofs. Tile survivors 106 and 109
+  have not been examined.
 - The bench's runs take about 50 s against the 40 s aim.
 - The tile's mutant draw mutates only tile 0 of the mutant netlist, so a
   mutant that matters only in other tiles (103) can survive there.
