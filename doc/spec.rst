@@ -747,3 +747,13 @@ Changes after the freeze:
   gates, so every register keeps its clock edges. The sign-off bench (13 of
   13 at both levels), coverage, the mutant bars and the four-state reset
   check pass on the change.
+* ccf2b2b, the spine I/O. The registers behind every port's valid and
+  ready (the command inlet, the status slice, the AR, AW and W slices, the R
+  inlet and the B ready) are reset from ``spine_rst_n & early_rst_n``, one
+  edge ahead of the rest of the spine. A master on ``rst_n`` may present a
+  word from the first edge at which it samples ``rst_n`` high, and after a
+  one-cycle reset while idle the command port took that word and the same
+  edge's reset dropped it, so a CONFIG was lost (a bench case added with the
+  change fails on the old RTL). The engine's bench (15 of 15), coverage, the
+  mutant bars and the four-state reset check pass on the change, and the
+  tile's RTL is unchanged.

@@ -59,8 +59,8 @@ enables of the whole spine, is clocked about 200 ps ahead of that target
 (doc/spec.rst, Clock trees), and every clock net that spans more than
 60 um is halved (run 10, runs/engine_grt_9.rst).
 
-RTL freeze is declared (doc/spec.rst, RTL freeze) at 7d58917, with two
-changes after it, each with its reason: ca11ccd and 60cbee2. The frozen
+RTL freeze is declared (doc/spec.rst, RTL freeze) at 7d58917, with three
+changes after it, each with its reason: ca11ccd, 60cbee2 and ccf2b2b. The frozen
 outlines are the engine 532.44 x 266.22 um and the tile 128.52 x 62.64 um,
 and sign-off holds them as goals.
 
