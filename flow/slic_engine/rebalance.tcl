@@ -248,6 +248,14 @@ proc rebalance_step {} {
     return [expr {$count ? $sum / $count : ""}]
 }
 
+# Center of an instance pin
+# Chains start at the pin, not at the instance's origin, which for an SRAM or a tile lies up to
+# a macro's width from its pins.
+proc pin_center {term} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Chain hold in one pass
 # Each endpoint that misses hold by more than -margin gets a chain of buffers in front of it, as
 # long as its setup slack leaves room for the chain at the slow corner. The chain's length comes
@@ -303,7 +311,7 @@ proc hold_chains {margin fast_step slow_step master_name} {
             continue
         }
         set net [$term getNet]
-        lassign [$inst getLocation] x y
+        lassign [pin_center $term] x y
         $term disconnect
 
         # Number the chains past every chain already in the database, from this call or an earlier
@@ -408,7 +416,7 @@ proc hold_branches {margin fast_step slow_step master_name} {
             continue
         }
         set net [$term getNet]
-        lassign [$inst getLocation] x y
+        lassign [pin_center $term] x y
         $term disconnect
         set index 0
         while {[$block findInst "hold_branch_${index}_0"] ne "NULL"} {
