@@ -26,11 +26,11 @@ slic_tile,cell_area_um2,4824.19
 slic_tile,core_area_um2,7642.25
 slic_tile,die_area_um2,8050.49
 slic_tile,excepted_endpoints,0
-slic_tile,exceptions,2
+slic_tile,exceptions,1
 slic_tile,hold_slack_ns,0.006449
 slic_tile,period_ns,0.889
 slic_tile,power_mw,11.4096
 slic_tile,setup_slack_ns,0.009578
 slic_tile,synth_cells,30765
-slic_tile,timed_endpoints,21282
+slic_tile,timed_endpoints,26470
 slic_tile,wire_length_um,148828
