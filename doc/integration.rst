@@ -420,15 +420,13 @@ the engine's sign-off these are:
 Open misses
 -----------
 
-The engine is not signed off. The first six rows below come from the
-sign-off command on the engine of a probe of the flow of 20bc73c, built from
-the second release run's clock tree and routed tile, after its swap-only ECO
-(run record "Engine closure at global route, and the swap-only ECO"); the
-others are those of earlier runs, named in each row. The figures match the
-sign-off's pending list (``signoff/pending``). On that database power, IR
-drop, equivalence, structure, crossings, the grid, placement, the macros and
-the constraint checks pass. DRC was run on the second release run's routed
-engine, where it fails only on the router's one M4 end-of-line violation.
+The engine is not signed off. The rows below come from the fourth release
+run, one ``make signoff`` of da70ca7 (run record "Fourth release run"), and
+match the sign-off's pending list (``signoff/pending``). On that run hold is
+met in both modes at every corner, and routing, LVS, DRC, equivalence,
+structure, crossings, the grid, placement, the macros, power, IR drop,
+gate-level simulation, the constraint checks and the port-register skew
+pass.
 
 .. list-table::
    :header-rows: 1
@@ -440,60 +438,39 @@ engine, where it fails only on the router's one M4 end-of-line violation.
      - Cause
    * - Setup slack
      - no negative slack
-     - -20.6 ps at SS on 10 endpoints
-     - the pixel data into tiles 3 and 7, then the AXI writer's skid-gate
-       enables (input ports through three gates to gates clocked about
-       270 ps ahead of their registers). Threshold swaps after routing took
-       it from -56.8 ps; the repair with cells after routing has not run on
-       the engine
-   * - Hold slack
-     - no negative slack
-     - -17.6 ps at FF on 175 endpoints; -4.9 ps at SS, -7.1 ps at TT
-     - register paths between spine branches (tile 3's flush queue into
-       ``u_core.u_accum.eligible[3]``) and tile 7's ``res_data`` into the
-       label unit; the hold chains of that flow took a margin of zero
+     - -57.7 ps at SS on 7 of 32,835 endpoints (-167.9 ps in all); met at
+       TT and FF
+     - pixel data from the pixel unit into tiles 7 and 3 (a scan flop's weak
+       output, then seven buffers across the spine), and the AXI writer's
+       output and skid gate enables from ``m_axi_wready`` (-46.4 and
+       -32.1 ps), which reach the gates through logic before any register
    * - Slew
-     - 0.32 ns
-     - 59 pins over at SS, worst 0.3942 ns
-     - long spine nets after routing
-   * - Clocks
-     - port-register skew 44.45 ps, clock slew 60 ps
-     - 97.2 ps at SS at ``u_io.u_reader.u_inlet.port_ready``; 149.5 ps of
-       clock slew at TT on 76 pins
-     - the port register's branch of four buffers after the reader's run
-       gate keeps its global-route delay while the rest of the tree comes
-       out earlier after routing; the clock slew's worst net runs from a
-       buffer west of an accumulator SRAM to registers east of it
-   * - Routing and LVS
-     - no violation, no short
-     - 15 violations with 5 shorts, all at x 304 to 310 um, y 92 to 95 um
-     - hold chain nets crowded at the lower corner of the lane-0 bank-1
-       accumulator SRAM
+     - 320 ps
+     - 41 pins over at SS, worst 598.8 ps; 23 at TT, 20 at FF
+     - the worst are fed by BUFx2 wire buffers left driving about 100 um to
+       their registers
+   * - Clock slew
+     - 60 ps
+     - 65.2 ps at TT on one pin
+     - not traced
    * - Flat timing
      - no negative slack
-     - ``func`` setup -7.7 ps at SS, hold -18.0 ps at SS and -17.6 ps at FF;
-       ``shift`` hold -0.4 ps at FF
-     - every worst path crosses a tile's edge; inside the tiles flat timing
-       equals the tile alone
-   * - Recorded figures (run 9)
-     - as recorded
-     - setup -0.10173 ns, hold -0.12777 ns, 4 exceptions on 16 endpoints,
-       cell area 10,975 um2, against those recorded after
-       runs/engine_route_3.rst, and 11 bench figures never recorded
-     - the record predates run 9, and a sign-off run with ``--record`` on
-       the release build writes it
-   * - Idle power (run 9)
+     - ``func`` setup -46.9 ps at SS on 6 endpoints, hold -0.5 ps at SS on
+       1; ``shift`` hold -0.5 ps at SS on 1
+     - every failing path crosses a tile's edge
+   * - Idle power
      - 15% of full load
-     - 16.73%
-     - the spine's clock network takes 7.30 mW of its 8.77 mW of
+     - 16.66% of standard-cell power
+     - the spine's clock network takes 7.33 mW of its 8.84 mW of
        standard-cell power while idle (the ungated upper tree with its delay
-       chains and BUFx24 drivers), against 1.36 mW a tile
-   * - Half-load power (run 9)
+       chains and large drivers), against 1.36 mW a tile
+   * - Half-load power
      - 60% of full load
-     - 60.84%
+     - 60.82%
      - as for idle power
 
-The power ratios were taken on the final netlists of run 9's ECO and the
-tile with their SPEF at TT. The tile misses one target of the plan, which is
-not a sign-off limit. Its insertion delay is 298.7 ps on average against at
-most 260 ps (Admiral-SLIC specification, section Clock trees).
+The power ratios were taken on the routed netlists of both levels with their
+SPEF at TT (``make power-check``). The tile misses one target of the plan,
+which is not a sign-off limit. Its insertion delay is 298.1 ps on average
+against at most 260 ps (Admiral-SLIC specification, section Clock trees).
+
