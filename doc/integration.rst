@@ -55,17 +55,22 @@ the engine. Give the engine's ``clk`` pin that much less latency than those
 flops. The Liberty views carry the insertion in their arcs, so a tool that
 times the engine from its views balances to it without further setting.
 
-The table gives the insertion per corner from the sign-off of run 9 after
-its ECO. The engine is not signed off, so these figures will move.
+The table gives, per corner, the reference register that the hand-off
+constraints of the fourth release run count the port budgets from (the
+register whose clock arrival lies nearest the mean, see Hand-off SDC) and
+its clock arrival, early and late, with the derates and the extracted
+parasitics. Every port register lies within the sign-off's port-register
+skew limit (44.45 ps at SS) of the mean. The engine is not signed off, so
+these figures will move.
 
-======== ================= ===========================================
-Corner   Insertion, mean   Port registers farthest from the mean
-======== ================= ===========================================
-SS       804.9 ps          177.2 ps (the reset port register, 6 of 732
-                           over the 44.45 ps limit)
-TT       635.3 ps          188.2 ps (the same register)
-FF       538.6 ps          201.1 ps (the same register)
-======== ================= ===========================================
+======== ============================================== =====================
+Corner   Reference register                             Arrival, early / late
+======== ============================================== =====================
+SS       ``u_io.u_reader.u_inlet.u_queue.g_entry[0]``   801.1 / 914.1 ps
+         ``.entry[234]``
+TT       ``u_core.u_loader.center_read_addr[33]``       625.1 / 711.7 ps
+FF       ``u_io.u_reader.u_inlet.capture_data[177]``    524.2 / 595.8 ps
+======== ============================================== =====================
 
 Reset
 -----
@@ -251,12 +256,9 @@ when a supply has no pin on the tile's M6 or on the engine's M8 and M9, or
 when an M7 shape of the abstract or of the engine's layout lies in a
 corridor.
 
-The table gives what the abstracts showed when read back. The tile's figures
-come from its signed-off ECO database. The engine's come from an older
-routed engine database (``base/6_final.odb``, SHA-256 beginning
-``74a99c34``) that was built before the flow of this commit. That build came
-without a GDS, so the run that produced these figures reported the layout
-view missing and failed.
+The table gives what the abstracts showed when read back, from the routed
+databases of the fourth release run (the tile's signed-off ECO database and
+the engine's ECO database).
 
 ====================== ========================================= ================================================
 Item                   ``slic_tile``                             ``slic_engine``
@@ -266,13 +268,11 @@ Signal pins            654, all on M5 at the south edge          835 on M4 and M
                                                                  at the east edge
 Supply pins            VDD and VSS, 12 M6 straps each            VDD and VSS, 27 M9 straps each. M8 only as
                                                                  stubs of 0.04 x 1.6 um where the straps meet the
-                                                                 east and west edges (26 VDD, 28 VSS), and stubs
+                                                                 east and west edges (52 VDD, 52 VSS), and stubs
                                                                  on M1, M2 and M6 likewise
 Obstructions           M1 to M6 and the threshold layers over    M1 to M6, M8 and M9 over the outline, and M7
                        the outline                               in 2,773 strips covering 266.26 of 532.44 um
-Reserved M7 tracks     none                                      2,773, with no abstract shape in their
-                                                                 corridors. Of the 12,599 M7 shapes of the layout
-                                                                 read, none lies in a corridor
+Reserved M7 tracks     none                                      2,773, with no shape in their corridors
 ====================== ========================================= ================================================
 
 Hand-off SDC
@@ -363,15 +363,11 @@ the check on two bad files and must fail on both:
   check counts 325 of 5,129 registers clocked against 5,129 and fails, along
   with the worst slacks and 660 port slacks.
 
-The check printed these worst slacks (ps), original against hand-off. The
-largest difference of any port slack was 0.001 ps, and every register of the
-tile was clocked in every file. The tile's figures come from its signed-off
-ECO database and equal those of the sign-off timing reports on that database
-to their 0.1 ps. The engine's figures come from the older routed engine
-database named above, so the engine's misses are not those of the current
-flow. They were also taken with ``scan_en`` held on its port, so the engine's
-``shift`` rows and reference arrivals leave out the registers behind the
-spine's clock gates.
+The check printed these worst slacks (ps), original against hand-off, on the
+routed databases of the fourth release run. The largest difference of any
+port slack was 0.001 ps, and every register of both levels was clocked in
+every file (5,129 in the tile, 14,314 in the engine). The figures equal
+those of the sign-off timing reports on the same databases to their 0.1 ps.
 
 =============== ======== ========= ===================== =====================
 Level           Mode     Corner    Setup                 Hold
@@ -379,19 +375,20 @@ Level           Mode     Corner    Setup                 Hold
 ``slic_tile``   func     slow      9.578 / 9.578         24.457 / 24.457
 ``slic_tile``   func     fast      340.838 / 340.838     6.449 / 6.449
 ``slic_tile``   func     typical   243.540 / 243.540     15.735 / 15.735
-``slic_tile``   shift    slow      6,736.918 / 6,736.918 24.457 / 24.457
-``slic_tile``   shift    fast      6,851.839 / 6,851.839 6.449 / 6.449
-``slic_tile``   shift    typical   6,810.879 / 6,810.879 15.735 / 15.735
-``slic_engine`` func     slow      -104.610 / -104.610   -192.112 / -192.112
-``slic_engine`` func     fast      117.123 / 117.123     -224.326 / -224.326
-``slic_engine`` func     typical   64.034 / 64.034       -194.169 / -194.169
-``slic_engine`` shift    slow      6,504.640 / 6,504.640 -143.727 / -143.727
-``slic_engine`` shift    fast      6,666.409 / 6,666.409 -224.326 / -224.326
-``slic_engine`` shift    typical   6,612.520 / 6,612.520 -194.169 / -194.169
+``slic_tile``   shift    slow      6,384.006 / 6,384.006 24.457 / 24.457
+``slic_tile``   shift    fast      6,566.639 / 6,566.639 6.449 / 6.449
+``slic_tile``   shift    typical   6,503.852 / 6,503.852 15.735 / 15.735
+``slic_engine`` func     slow      -57.714 / -57.714     12.465 / 12.465
+``slic_engine`` func     fast      171.587 / 171.587     5.033 / 5.033
+``slic_engine`` func     typical   95.561 / 95.561       10.449 / 10.449
+``slic_engine`` shift    slow      2,122.326 / 2,122.326 12.465 / 12.465
+``slic_engine`` shift    fast      4,004.509 / 4,004.509 5.033 / 5.033
+``slic_engine`` shift    typical   3,393.806 / 3,393.806 10.449 / 10.449
 =============== ======== ========= ===================== =====================
 
-In ``shift`` mode the tile's worst setup path ends at ``scan_out[0]`` and its
-worst hold path starts at ``scan_in[3]``, as in sign-off. The check shows
+In ``shift`` mode the worst setup path of each level starts at ``scan_en``:
+the tile's ends at a clock gate's test enable, the engine's at the ``SE``
+pin of ``u_io.u_reader.u_inlet.capture_data[35]``, as in sign-off. The check shows
 that the hand-off SDC times the routed netlist as the original constraints
 do. It was run in OpenSTA only, so it does not show that your flow reads
 every command the same way.
@@ -411,9 +408,10 @@ the engine's sign-off these are:
 * the SRAM clock pins' place in the tree, 75 ps ahead of their writers for
   the 50 ps of hold that the macros ask for
 * the SRAM column of the workload power table (33.89 mW at full load and
-  19.96 mW idle) and the SRAM power of ``make power-check`` on run 9's ECO
+  19.96 mW idle) and the SRAM power of ``make power-check`` on the fourth release run
   (44.2 mW at full load)
-* the engine's static IR drop (2.25% on VDD and 2.87% on VSS on run 9's ECO),
+* the engine's static IR drop (1.89% on VDD and 1.71% on VSS on the fourth release
+  run),
   because the sign-off draws 4 mW and 2.5 mW from each macro
 * the engine's typical power report in the views
 

@@ -56,3 +56,5 @@ release run 2,2026-12-24,21377c3 (ECO 3a0bf85),slic_engine,detailed route before
 probe of 20bc73c (engine_route_5),2026-12-24,20bc73c (working tree),slic_engine,detailed route then swap-only ECO (sign-off --only),-20.6,-95.7,-17.6,0,15,n/a,68868
 release run 3 (first start),2026-12-25,dbfaf3b,slic_engine,global route after hold chains at the instance origin,-976.5,n/a,n/a,0,n/a,n/a,n/a
 release run 3 (second start),2026-12-25,012c8ae (pulled to da70ca7),slic_engine,end of global route (OpenROAD estimate),-59.7,n/a,2.2,0,n/a,n/a,n/a
+release run 4,2026-12-25,da70ca7,slic_tile,sign-off of the ECO database,9.6,0.0,6.4,0,0,4824.2,32797
+release run 4,2026-12-25,da70ca7,slic_engine,sign-off of the ECO database,-57.7,-167.9,5.0,0,0,11900,79449

@@ -7,7 +7,7 @@ of a 16-pixel grid and moves each center to the mean of its pixels, for up to
 OpenROAD-flow-scripts as eight copies of one tile (`slic_tile`) around a
 spine (`slic_engine`) that holds the top logic and 14 SRAMs.
 
-![The routed engine of the probe of 20bc73c, after its ECO (runs/engine_route_5.rst)](runs/engine_route_5.png)
+![The routed engine of the fourth release run after its ECO (runs/release_run_4.rst)](runs/release_run_4.png)
 
 The specification is doc/spec.rst, the ports, packets and DRAM formats are in
 doc/interface.rst, and the review findings with their tests are in
@@ -16,53 +16,45 @@ doc/integration.rst. Run records are in runs/.
 
 ## Status
 
-The design is not signed off, and release 1.0 has not been made. No release
-run was started in the session of 2026-12-24 evening: the flow as it stood
-could not take the engine from synthesis through sign-off inside a session
-(about 7 hours, most of it in two detailed routes), so the session changed
-the engine's closure and tried it on the second release run's tree instead.
+Every figure below comes from the fourth release run, one `make signoff`
+from a clean clone of da70ca7 with an empty build folder and an empty HOME
+(runs/release_run_4.rst), unless its row names another run. The commits
+after da70ca7 change run records, documents and signoff/pending only.
 
-The engine now closes timing at global route and makes no second detailed
-route (20bc73c and after, doc/spec.rst, Clock trees):
+* The tile is signed off: SIGNOFF PASS, setup +9.6 ps, hold +6.4 ps.
+* The engine is not signed off. Its sign-off fails on setup at SS (-57.7 ps
+  on 7 of 32,835 endpoints), data slew (41 pins over at SS), clock slew
+  (one pin at 65.2 ps at TT) and its record of figures. Hold is met in both modes at every corner
+  (worst +5.0 ps at FF), and routing, DRC, LVS, equivalence, the port-register
+  skew, power, IR drop, gate-level simulation and the function checks pass.
+* Release 1.0 has not been made.
 
-* global route takes off the tree builder's 917 dummy loads, balances the
-  tree, swaps the cells of failing setup paths to SLVT, repairs setup with a
-  25 ps margin, adds hold chains at 15 ps and repairs slew;
-* a repair in the detailed route's own session (flow/slic_engine/post_drt.tcl)
-  extracts the routes, mends what they moved with cells, and routes again,
-  keeping the first route if that fails or leaves more violations. OpenROAD's
-  detailed router stops with DRT-1231 when it takes up the routed engine in a
-  new session (runs/engine_route_4.rst), which is why the repair runs there;
-* the ECO stage after routing only swaps threshold twins, so nothing is
-  routed again; it and the repair extract in a session of their own, because
-  extraction drops the router's patch wires from the database in memory.
+The engine's flow closes timing at global route and routes once
+(doc/spec.rst, Clock trees). Global route takes off the tree builder's dummy
+loads, balances the tree, swaps the cells of failing setup paths to SLVT,
+repairs setup with a 25 ps margin, adds hold chains at a 15 ps margin and
+repairs slew. In the detailed route's own session, a repair
+(flow/slic_engine/post_drt.tcl) extracts the routes, swaps thresholds,
+repairs slew and setup, adds hold chains at a 5 ps margin and routes the
+nets that it changed again, keeping the first route if that fails or leaves
+more violations. The ECO stage after routing only swaps threshold twins.
+Every repair margin is passed to OpenSTA in picoseconds, its user unit.
 
-A probe of the first and third parts (without the in-session repair), from
-the second release run's tree at 12 threads, took 32 minutes of global route
-and 107 of detailed route (runs/engine_route_5.rst). After its ECO the
-engine's sign-off gives setup -20.6 ps at SS on 10 endpoints (was -68.2 ps
-on 268 on the second release run's routed database), hold -17.6 ps at FF on
-175 endpoints (was -17.2 on 461), 59 slew pins at SS (was 152), one port
-register 97.2 ps from the port mean (was 123.5) and clock slew over the limit
-on 76 pins at TT (was 2); power, IR drop, equivalence, structure, crossings,
-grid, placement, macros and the constraint checks pass. The in-session repair
-has been run only on the tile, where it routed its two changed nets again
-without DRT-1231. The engine's DRC on the second release run's routed
-database fails only on the router's one M4 end-of-line violation.
+In this run the first route and the repair's route each ended with no
+violation; the repair took setup from -94.1 ps to -57.7 ps and hold from
+-5.3 ps to +2.1 ps, and the ECO's swaps took hold to +5.0 ps.
 
-Since the one-level gating (60cbee2) the engine's tree step finishes the
-tree itself: wide clock nets get larger drivers or are split, each tile pin
-gets a buffer, far sinks are fed through lines of buffers, and every branch
-is balanced to one target, the 95th percentile of the register arrivals.
 The spine's reset register, which drives the synchronous resets and gate
-enables of the whole spine, is clocked about 200 ps ahead of that target
-(doc/spec.rst, Clock trees), and every clock net that spans more than
-60 um is halved (run 10, runs/engine_grt_9.rst).
+enables of the whole spine, is clocked about 200 ps ahead of the tree's
+target (doc/spec.rst, Clock trees). The port registers are reset from the
+port's own reset register as well, so that a port never takes a word in the
+first cycle after a one-cycle reset and then drops it (doc/interface.rst,
+Reset).
 
 RTL freeze is declared (doc/spec.rst, RTL freeze) at 7d58917, with three
-changes after it, each with its reason: ca11ccd, 60cbee2 and ccf2b2b. The frozen
-outlines are the engine 532.44 x 266.22 um and the tile 128.52 x 62.64 um,
-and sign-off holds them as goals.
+changes after it, each with its reason: ca11ccd, 60cbee2 and ccf2b2b. The
+frozen outlines are the engine 532.44 x 266.22 um and the tile
+128.52 x 62.64 um, and sign-off holds them as goals.
 
 The tile is built with five distance units, the value whose tile comes
 nearest the planned 26,000 cells (30,880 against 42,539 at nine). A pixel
@@ -71,100 +63,80 @@ then takes two cycles, so the engine serves three streams of 1920 x 1200 at
 
 ## Targets and results
 
-Figures name the run that made them. "Open" means not measured yet.
+Figures name the run that made them; "release run 4" is
+runs/release_run_4.rst (da70ca7).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput, three streams | at least 4.15 Gpixel/s | 4.508 | sign-off bench `workload`, 838727c |
-| Half-load window rate | tiles busy half the time | 2.250 Gpixel/s, 50.0% of peak (full-load window 99.8%) | sign-off bench `workload`, 838727c |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass with the lock check, the rest not applicable); setup +9.6 ps, hold +6.4 ps, on the second release run, as on the first release run and on runs/tile_route_3.rst | second release run, runs/release_run_2.rst (21377c3) |
-| Tile insertion, clock pin to registers | at most 260 ps (plan) | 281.2 / 298.3 / 320.6 ps min / mean / max, skew 39.4 ps (miss of the plan's target) | `make block-metrics-tile`, runs/tile_route_3.rst |
-| Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | runs/tile_route_3.rst |
-| Engine tree step | hold fixed at the skew | second release run: 311 hold buffers and 448 delay buffers, 10 min 3 s (runs/release_run_2.rst). run 9: 1,431 hold buffers, 411 s, setup -23.0 ps, registers 709 to 850 ps (5% to 95% within 712 to 743 ps) on placement estimates. Run 10 (span rule): 172 hold buffers, setup -28.7 ps, registers 783 to 876 ps | runs/engine_grt_9.rst, 281765c and f06aad3 |
-| Engine global route | no overflow, timing nearly met | probe of 20bc73c on the second release run's tree: 0 overflows, 32 min, 1,601,144 um; setup -43.6 ps, hold -27.8 ps after the balance, SLVT swap, setup repair with margin, hold chains and design repair (second release run: 37 min 54 s, setup -47.1 ps, hold -28.5 ps) | runs/engine_route_5.rst; runs/release_run_2.rst |
-| Engine detailed routing and GDS | routed | probe of 20bc73c: 107 min at 12 threads, 15 violations by the router; setup -56.8 ps, hold -17.6 ps by OpenROAD before its ECO. Second release run: 114 min, 1 violation by the router, 2 by the sign-off | runs/engine_route_5.rst; runs/release_run_2.rst |
-| Engine sign-off | SIGNOFF PASS | not signed off. Probe of 20bc73c after its swap-only ECO, 18 checks: slack (setup -20.6 ps at SS on 10 endpoints, hold -17.6 ps at FF on 175), electrical (59 slew pins at SS), clocks (port-register skew 97.2 ps, clock slew 149.5 ps at TT on 76 pins), routing and lvs (shorts in the channel of the lane-0 SRAM pair; its database had lost the router's patch wires) fail; equiv, structure, crossings, placement, macros, grid, power, ir, corners, parasitics, sdc, constrained and exceptions pass. drc on the second release run's routed database: only the router's M4 end-of-line violation. gatesim, rtl and the function checks were not run on either | runs/engine_route_5.rst |
-| Engine cells of its own | planned 44,000, limit 88,000 | 43,220 synthesized (one gate level); size check passes | 60cbee2 |
-| SLVT share | at most 28% of cells | 8.4% tile; engine 7.42% (5,112 of 68,868 cells, probe of 20bc73c after its ECO; release run before its ECO 4.9%) | `make block-metrics-tile`, runs/tile_route_3.rst; runs/engine_route_5.rst (count of the final netlist) |
-| Flops behind clock gates | at least 90% | 93.7% tile; engine 94.3% (13,482 of 14,292, release run before its ECO, as on run 9 after its ECO) | as above |
-| Idle power | at most 15% of full load | 16.59% on the probe of 20bc73c after its ECO with the routed tile, SPEF, TT (miss: the spine's clock network takes 7.35 of its 8.84 mW of cell power while idle); 12.72% within a tile; first release run 16.48% | `scripts/power_ratios.sh`, runs/engine_route_5.rst; runs/release_1_0.rst |
-| Half-load power | at most 60% of full load | 60.66% on the same probe (miss; full load 144.0 mW of standard cells, SRAMs 44.2 mW by the fakeram model, an estimate); first release run 60.64% | as above |
-| Static IR drop | 0.6% tile, 2.4% engine | tile passes (0.397% VDD, 0.365% VSS in runs/tile_route_3.rst; the second release run's tile sign-off passes it again); engine 1.886% VDD, 1.714% VSS on the second release run's routed database before its ECO (sign-off `--only power,ir`) | runs/release_run_2.rst; runs/tile_route_3.rst |
-| Coverage, lines and branches | 90% | tile 100% and 100%, engine 99.9% and 99.5% | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
-| Mutants caught | 85% of 30, 70% of 20 | engine 28 of 30 and 18 of 20, tile 29 of 30 and 17 of 20; engine survivors 16 and 20 and tile survivors 21 and 103 are argued in the run record "Engine and tile mutants, draw at d2ba92f" | `signoff run --only lock,design,bench,coverage,mutants` after d2ba92f |
+| Throughput, three streams | at least 4.15 Gpixel/s | 4.508 | sign-off bench `workload`, release run 4 |
+| Half-load window rate | tiles busy half the time | 2.250 Gpixel/s, 50.0% of peak (full-load window 99.8%) | sign-off bench `workload`, release run 4 |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks pass with the lock check, the rest not applicable); setup +9.6 ps, hold +6.4 ps; 26,470 endpoints timed | release run 4 |
+| Tile insertion, clock pin to registers | at most 260 ps (plan) | 280.7 / 298.1 / 320.9 ps min / mean / max, skew 40.2 ps (miss of the plan's target) | `make block-metrics-tile`, release run 4 |
+| Tile cells | planned 26,000, limit 52,000 | 30,765 synthesized (one gate level) | release run 4 |
+| Engine tree step | hold fixed at the skew | 12 min 31 s, 12 hold buffers, 514 delay buffers | release run 4 |
+| Engine global route | no overflow, timing nearly met | 27 min 53 s, 0 overflows, 1,577,646 um; setup -59.7 ps, hold +2.2 ps (OpenROAD's estimates) with 11,679 hold buffers | release run 4 |
+| Engine detailed routing and GDS | routed | 85 min at 12 threads with the repair after routing; 0 violations in both routes | release run 4 |
+| Engine sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 23 passed; open: slack, clocks, electrical, record; routing, drc and lvs failed only because their pending rows held no failure (rows removed since) | release run 4 |
+| Engine setup and hold | no negative slack | setup -57.7 ps at SS on 7 endpoints (TNS -167.9 ps), met at TT and FF; hold met everywhere, worst +5.0 ps at FF | release run 4 |
+| scan_en in shift mode | 3 ns budget, met | engine setup +2,122.3 ps at SS, hold +86.2 ps at SS and +30.4 ps at FF; tile +6,384.0 ps, +51.4 ps and +18.1 ps | release run 4 (OpenSTA on the sign-off's parasitics, runs/release_run_4.rst) |
+| Engine cells of its own | planned 44,000, limit 88,000 | 46,466 synthesized (the sign-off's count); size check passes | release run 4 |
+| Engine standard cells after routing | report | 79,449 (utilization 19.2%) | `make block-metrics-engine`, release run 4 |
+| SLVT share | at most 28% of cells | tile 8.4%; engine 7.1% (5,617 of 79,449) | `make block-metrics-engine`, release run 4 |
+| Flops behind clock gates | at least 90% | tile 93.7%; engine 94.3% (13,482 of 14,292) | as above |
+| Engine insertion and skew | report | 706.9 / 913.6 / 959.7 ps min / mean / max, 252.8 ps between flops | `make block-metrics-engine`, release run 4 |
+| Idle power | at most 15% of full load | 16.66% of standard-cell power (miss: the spine idles at 35.24% of its full load, 7.33 of its 8.84 mW in its clock network; a tile idles at 12.72%) | `scripts/power_ratios.sh`, release run 4 |
+| Half-load power | at most 60% of full load | 60.82% (miss; full load 143.3 mW of standard cells, SRAMs 44.2 mW by the fakeram model, an estimate) | as above |
+| Static IR drop | 0.6% tile, 2.4% engine | tile 0.40% VDD, 0.37% VSS; engine 1.89% VDD, 1.71% VSS (the SRAMs drawn at 4 and 2.5 mW each) | sign-off, release run 4 |
+| Flat timing across the hierarchy | no negative slack | func setup -46.9 ps at SS on 6 endpoints, hold -0.5 ps at SS on 1; shift hold -0.5 ps at SS on 1; every failing path crosses a tile's edge | `scripts/flat_timing.sh`, release run 4 |
+| Scan shift, every chain | all chains shift | engine 8 chains, 55,324 flops, 4 loads shifted and checked | `scripts/scan_shift.sh`, release run 4 |
+| Four-state reset | every register reset, no unknown control output | 813 of 813 registers after the power-on and the one-cycle reset | `scripts/reset_xcheck.sh`, release run 4 |
+| Coverage, lines and branches | 90% | tile 100% and 100%, engine 99.9% and 99.5% | sign-off, release run 4 |
+| Mutants caught | 85% of 30, 70% of 20 | engine 28 of 30 and 18 of 20, tile 29 of 30 and 17 of 20 | sign-off, release run 4 (draw as in the run records "Engine and tile mutants, draw at d2ba92f" and "Engine mutants after the port reset change, draw at dbfaf3b") |
 
 ## Open items
 
-- Release 1.0 is not made, and no release run has passed. The next release
-  run must start at the beginning of a session from one commit. By the
-  stage times measured so far (tile 36 minutes, engine synthesis to GDS about
-  3 h 40 min with one detailed route, engine sign-off now at 14 threads) it
-  should end in about 5 1/2 hours, plus whatever the in-session repair after
-  routing takes on the engine, which has not been measured.
-- The in-session repair after routing (flow/slic_engine/post_drt.tcl) has
-  not run on the engine. On the tile its second route took up the two nets
-  that design repair had changed, without DRT-1231; whether it converges on
-  the engine's hold chains in the crowded spine is open, and if it fails or
-  leaves more violations than the first route, the first route is kept.
-- Setup on the engine's routed database misses where the global-route
-  estimate promised slack: -20.6 ps at SS after threshold swaps on the probe
-  of 20bc73c (tile 3's and tile 7's pixel data inputs, the AXI writer's skid
-  gate enables). The skid gates are clocked about 270 ps ahead of their
-  registers, and their enables come from input ports through three gates.
-- Hold after routing: -17.6 ps at FF on 175 endpoints on the same probe,
-  in a flow whose repair margins were passed as zero (only endpoints that
-  already failed on the global routes were chained); threshold swaps moved
-  none of them.
-- The port register u_io.u_reader.u_inlet.port_ready is clocked 97.2 ps from
-  the port registers' mean after routing (the probe) and 123.5 ps on the
-  second release run: its branch of four buffers after the reader's run gate
-  keeps its global-route delay after routing, while the rest of the tree
-  comes out about 95 ps earlier. The dummy-load removal took the zig-zag out
-  of its path but did not cure it.
-- Clock slew: 76 pins over 60 ps at TT on the probe (2 on the second release
-  run), worst 149.5 ps on a net whose BUFx24 stands west of an accumulator
-  SRAM and drives ten registers east of it; the change has not been traced.
-- Routing: the probe's route left 15 violations, with shorts on hold chain
-  nets in the channel between the lane-0 accumulator SRAMs (x 304 to 307 um);
-  the second release run left an M2 short above the lane-0 bank-1 SRAM at
-  x 313 um (where the run of 1420bc5 left 8) and an M4 end-of-line violation
-  against VDD, which is also the engine's one DRC failure. Not traced.
-- Flat timing fails on the probe's ECO database with the routed tile:
-  func setup -7.7 ps at SS, hold -18.0 ps at SS and -17.6 ps at FF, shift
-  hold -0.4 ps at FF. Every worst path crosses a tile's edge; inside the
-  tiles flat timing equals the tile alone (runs/engine_route_5.rst).
-- Idle (16.59%) and half-load (60.66%) power miss their limits on the
-  probe's routed netlists (16.48% and 60.64% on the first release run's),
-  because the spine's ungated upper clock tree, with the balance's delay
-  chains and large drivers, runs on every cycle.
-- The ECO's SLVT swap made run 9's worst setup slack 9.1 ps worse; the
-  cause has not been traced.
-- The committed flow no longer builds run 9 or run 10: since 9afb7aa the
-  tile views carry the input slew limit, and the engine built on them is
-  the release run's.
-- signoff/pending lists each engine check that the engine's sign-off did
-  not pass, with its figure and cause, from the probe of 20bc73c where that
-  was measured (runs/engine_route_5.rst), and from the release runs
-  otherwise.
-- The tile's insertion misses the plan's 260 ps by about 39 ps.
+- The engine misses setup at SS by up to 57.7 ps on 7 endpoints: pixel
+  data from the pixel unit into tiles 7 and 3 (the scan flop's weak output,
+  then a run of seven buffers across the spine to tile 7), the AXI
+  writer's output and skid gate enables from `m_axi_wready` (-46.4 and
+  -32.1 ps), and three paths within 10 ps. The repair after routing had
+  them at -36.5 ps before its hold chains and second route; what the route
+  added has not been traced.
+- Data slew: 41 pins over 320 ps at SS (23 at TT, 20 at FF), worst
+  598.8 ps at `u_io.u_label.g_tile[3].result[92]`. The worst three are fed
+  by BUFx2 wire buffers that the design repair put in, each left driving
+  about 100 um to its register.
+- Clock slew: one pin, `u_io.u_command.g_stream[0].label_base[26]`, at
+  65.2 ps at TT against 60 ps.
+- Flat timing fails only on paths across a tile's edge (above).
+- Idle (16.66%) and half-load (60.82%) power miss their limits, because
+  the spine's ungated upper clock tree, with the balance's delay chains and
+  large drivers, runs on every cycle.
+- The scan_en tree of the engine is a chain of buffers about 4.8 ns long
+  from the port to its last SE pin at SS. It meets the 10 ns shift period
+  with 2.1 ns to spare, but it would not meet a faster shift clock.
+- The tile's insertion misses the plan's 260 ps by about 38 ps.
 - Mutant survivors engine 16, 20, 100 and 109 and tile 21 and 103 change no
   port value in the bench's simulator, and engine 16 would show only in a
   four-state simulation (run records "Engine and tile mutants, draw at
   d2ba92f" and "Engine mutants after the port reset change, draw at
   dbfaf3b"). These are arguments, not proofs. Tile survivors 106 and 109
   have not been examined.
-- The bench's runs take about 50 s against the 40 s aim.
 - The tile's mutant draw mutates only tile 0 of the mutant netlist, so a
   mutant that matters only in other tiles (103) can survive there.
+- The bench's runs took 44 s at the engine's sign-off of release run 4, against
+  the 40 s aim.
 - The workload run fails when its full-load window falls under 99% of the
   4.5 Gpixel/s peak. That floor is stricter than the 4.15 Gpixel/s goal and
   tests timing, not function.
 - Scan data into the tiles in functional mode is listed as a static
   crossing with its reason, which the sign-off prints as not verified.
-- The shift mode leaves ``scan_en`` free. Its hand-off SDC has not yet been
-  written and checked from a routed database with these constraints.
+- The views' bad-input check (`make views-check-bad`) counts any failure of
+  the check as the expected one, so a missing file would pass it too.
 - The flow's run keys name the variant's own output paths, so a variant of
-  a run (such as run 10) is built again from synthesis.
+  a run is built again from synthesis.
+- signoff/pending lists each engine check that the sign-off did not pass,
+  with its figure and cause from release run 4.
 
 ## Tools
 
