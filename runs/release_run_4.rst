@@ -104,6 +104,15 @@ faults (2,965 s, the deck on 292 of the die's 1,458 windows).
 * Figures: synthesized cells 46,466, cell area 11,900 um2, wire
   1,456,900 um, power 200.81 mW, throughput 4.508 Gpixel/s.
 
+A second sign-off of the same databases, from the same clone with
+signoff/pending as committed after this run (the routing, drc and lvs rows
+removed), ``signoff run signoff/slic_engine.toml -j 7 --record --out
+build/signoff_record/slic_engine``, 16:33 to 17:55: SIGNOFF FAIL
+slic_engine, 26 passed; failed: record; open: slack, clocks, electrical.
+routing, drc and lvs passed. record failed only on its pending row, with
+nothing under it, after writing the build's 23 figures to runs/signoff.csv;
+the row is removed. The figures of the open checks equal the first run's.
+
 Setup at SS, the 7 failing endpoints (``timing/func/SS/sta.tsv``):
 
 ========= ==================================================== ==========================================

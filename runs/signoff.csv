@@ -1,16 +1,27 @@
 name,figure,value
-slic_engine,cell_area_um2,11559.2
+slic_engine,bench_cycles,115875
+slic_engine,bench_full_end_ns,36703.7
+slic_engine,bench_full_gpix_s,4.491
+slic_engine,bench_full_start_ns,1143.7
+slic_engine,bench_half_end_ns,102899
+slic_engine,bench_half_gpix_s,2.2496
+slic_engine,bench_half_start_ns,61925.5
+slic_engine,bench_idle_end_ns,61887.3
+slic_engine,bench_idle_gpix_s,0
+slic_engine,bench_idle_start_ns,58331.3
+slic_engine,bench_throughput_gpix_s,4.5082
+slic_engine,cell_area_um2,11899.6
 slic_engine,core_area_um2,141746
 slic_engine,die_area_um2,141746
-slic_engine,excepted_endpoints,0
-slic_engine,exceptions,2
-slic_engine,hold_slack_ns,-0.224326
+slic_engine,excepted_endpoints,16
+slic_engine,exceptions,3
+slic_engine,hold_slack_ns,0.005033
 slic_engine,period_ns,0.889
-slic_engine,power_mw,198.908
-slic_engine,setup_slack_ns,-0.253748
-slic_engine,synth_cells,46534
-slic_engine,timed_endpoints,66462
-slic_engine,wire_length_um,1.47918e+06
+slic_engine,power_mw,200.808
+slic_engine,setup_slack_ns,-0.057714
+slic_engine,synth_cells,46466
+slic_engine,timed_endpoints,80959
+slic_engine,wire_length_um,1.45694e+06
 slic_tile,bench_cycles,115875
 slic_tile,bench_full_end_ns,36703.7
 slic_tile,bench_full_gpix_s,4.491

@@ -22,9 +22,9 @@ from a clean clone of da70ca7 with an empty build folder and an empty HOME
 after da70ca7 change run records, documents and signoff/pending only.
 
 * The tile is signed off: SIGNOFF PASS, setup +9.6 ps, hold +6.4 ps.
-* The engine is not signed off. Its sign-off fails on setup at SS (-57.7 ps
-  on 7 of 32,835 endpoints), data slew (41 pins over at SS), clock slew
-  (one pin at 65.2 ps at TT) and its record of figures. Hold is met in both modes at every corner
+* The engine is not signed off. Its sign-off leaves three checks open:
+  setup at SS (-57.7 ps on 7 of 32,835 endpoints), data slew (41 pins over
+  at SS) and clock slew (one pin at 65.2 ps at TT). Hold is met in both modes at every corner
   (worst +5.0 ps at FF), and routing, DRC, LVS, equivalence, the port-register
   skew, power, IR drop, gate-level simulation and the function checks pass.
 * Release 1.0 has not been made.
@@ -76,7 +76,7 @@ runs/release_run_4.rst (da70ca7).
 | Engine tree step | hold fixed at the skew | 12 min 31 s, 12 hold buffers, 514 delay buffers | release run 4 |
 | Engine global route | no overflow, timing nearly met | 27 min 53 s, 0 overflows, 1,577,646 um; setup -59.7 ps, hold +2.2 ps (OpenROAD's estimates) with 11,679 hold buffers | release run 4 |
 | Engine detailed routing and GDS | routed | 85 min at 12 threads with the repair after routing; 0 violations in both routes | release run 4 |
-| Engine sign-off | SIGNOFF PASS | not signed off: SIGNOFF FAIL, 23 passed; open: slack, clocks, electrical, record; routing, drc and lvs failed only because their pending rows held no failure (rows removed since) | release run 4 |
+| Engine sign-off | SIGNOFF PASS | not signed off. In the run: SIGNOFF FAIL, 23 passed; open: slack, clocks, electrical, record; routing, drc and lvs failed only because their pending rows held no failure. A second sign-off of the same databases with those rows removed and `--record`: SIGNOFF FAIL, 26 passed; open: slack, clocks, electrical; record failed only on its own pending row, removed after it wrote this build's figures to runs/signoff.csv | release run 4 |
 | Engine setup and hold | no negative slack | setup -57.7 ps at SS on 7 endpoints (TNS -167.9 ps), met at TT and FF; hold met everywhere, worst +5.0 ps at FF | release run 4 |
 | scan_en in shift mode | 3 ns budget, met | engine setup +2,122.3 ps at SS, hold +86.2 ps at SS and +30.4 ps at FF; tile +6,384.0 ps, +51.4 ps and +18.1 ps | release run 4 (OpenSTA on the sign-off's parasitics, runs/release_run_4.rst) |
 | Engine cells of its own | planned 44,000, limit 88,000 | 46,466 synthesized (the sign-off's count); size check passes | release run 4 |
@@ -183,7 +183,10 @@ metrics' failing bad input, the tile's placed views, engine synthesis, and
 `signoff run --early` at both levels. It prints `N passed, N failed` last.
 The steps run in three lanes side by side at 4 threads each (`CI_THREADS`):
 the tile's function checks, the engine's function checks, and the flow with
-its checks. A clean clone of dcb40b3 with an empty HOME passed all 13 steps
-in 18 min 52 s beside the engine's detailed routing at 12 threads, within
-the aim of 20 minutes (later commits change the engine's ECO script,
-documents, run records and signoff/pending only). Build outputs go to build/.
+its checks. A clean clone of 7fa8d37 with an empty HOME and the system's
+Python 3.13 first on PATH passed all 13 steps in 32 min 42 s at 2 threads a
+lane (`CI_THREADS=2`), beside an engine sign-off at 7 threads; at 4 threads
+a lane a clean clone of dcb40b3 took 18 min 52 s, within the aim of 20
+minutes. `.ci/run` installs pytest with pip, or from Debian's python3-pytest
+where pip may not install into the system's Python. Build outputs go to
+build/.
