@@ -183,10 +183,8 @@ metrics' failing bad input, the tile's placed views, engine synthesis, and
 `signoff run --early` at both levels. It prints `N passed, N failed` last.
 The steps run in three lanes side by side at 4 threads each (`CI_THREADS`):
 the tile's function checks, the engine's function checks, and the flow with
-its checks. A clean clone of 7fa8d37 with an empty HOME and the system's
-Python 3.13 first on PATH passed all 13 steps in 32 min 42 s at 2 threads a
-lane (`CI_THREADS=2`), beside an engine sign-off at 7 threads; at 4 threads
-a lane a clean clone of dcb40b3 took 18 min 52 s, within the aim of 20
-minutes. `.ci/run` installs pytest with pip, or from Debian's python3-pytest
-where pip may not install into the system's Python. Build outputs go to
-build/.
+its checks. A clean clone of b37cbd1 with an empty HOME and the system's
+Python 3.13 first on PATH passed all 13 steps in 17 min 11 s at 4 threads a
+lane, within the aim of 20 minutes. `.ci/run` installs pytest with pip, or
+from Debian's python3-pytest where pip may not install into the system's
+Python. Build outputs go to build/.
