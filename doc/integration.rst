@@ -78,9 +78,9 @@ Reset
 ``rst_n`` is synchronous, active low, and is also the ARESETn of the AXI link
 and both streams. It is registered at the port, so it must come from a flop
 of the SoC's reset synchronizer that is clocked by the same tree. A pulse
-must be at least 4 cycles long after power-up, and every valid and ready
-output is 0 from the second rising edge after ``rst_n`` is sampled low. A
-pulse of one cycle while the engine is idle resets every register. With
+must be at least 4 cycles long after power-up. The edge from which every
+valid and ready output is 0 is given in the interface document, section
+Reset. A pulse of one cycle while the engine is idle resets every register. With
 transfers in flight, keep to 4 cycles or more, because the peers that share
 ``rst_n`` would otherwise see pre-reset valids. ``s_cmd_tready`` rises at
 most 300 cycles after ``rst_n`` is sampled high.

@@ -344,8 +344,8 @@ Reset
 ``rst_n`` is registered at the port. It reaches the spine's port units one
 cycle after it is sampled, the rest of the spine two cycles after, and the
 tiles' logic four cycles after. From the first rising edge after ``rst_n`` is
-sampled low until the engine is ready again, every valid and ready output is
-0 (``m_axi_arvalid``, ``m_axi_awvalid``,
+sampled low (the second at power-up) until the engine is ready again, every
+valid and ready output is 0 (``m_axi_arvalid``, ``m_axi_awvalid``,
 ``m_axi_wvalid``, ``m_axi_rready``, ``m_axi_bready``, ``s_cmd_tready``,
 ``m_sts_tvalid``). A reset pulse must be at least 4 cycles long after
 power-up. Once the clock has run for that long, a pulse of one cycle resets every
